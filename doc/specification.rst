@@ -346,9 +346,12 @@ The core is 1.25 wide to 1 high at 52% starting utilization, macros
 included. The eight macros take 4 x 1,404.5 + 4 x 702.2 = 8,427 um2.
 Synthesis at ``CANDIDATES`` 16 gives 5,849 um2 of cells, so the core is
 (5,849 + 8,427) / 0.52 = 27,454 um2, 185.27 x 147.96 um after rounding to
-the site and row grid. With a 2.16 um margin the die is 189.59 x 152.28 um,
-28,871 um2. The floorplan script derives these figures from the netlist
-each time. The macros stand in four columns of a
+the site and row grid (3,431 sites by 548 rows). With a 2.16 um margin the
+die is 189.59 x 152.28 um, 28,871 um2. This outline was frozen with the RTL
+and stands as numbers in the floorplan settings, so a later synthesis
+changes the utilization, not the die. The floorplan check reports the
+starting utilization against 52% and holds the die to the frozen outline,
+within a bound of 28,900 um2. The macros stand in four columns of a
 table macro (south) under its link macro, R0 or MY only, so their M4 pins
 keep the horizontal direction. Columns 1 and 2 stand back to back.
 

@@ -12,7 +12,21 @@ proc to_um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDefUnits]}]
 }
 
-# core size from the netlist
+# frozen outline, on the site and row grid
+foreach lib [[ord::get_db] getLibs] {
+  if {[set found [$lib findSite $site_name]] ne "NULL"} {
+    set site $found
+  }
+}
+set site_width [to_um [$site getWidth]]
+set row_height [to_um [$site getHeight]]
+set sites [expr {round($core_width / $site_width)}]
+set rows [expr {round($core_height / $row_height)}]
+if {abs($sites * $site_width - $core_width) > 1e-6 || abs($rows * $row_height - $core_height) > 1e-6} {
+  error "core $core_width x $core_height um is off the site and row grid"
+}
+
+# starting utilization, for the log
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -24,19 +38,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-foreach lib [[ord::get_db] getLibs] {
-  if {[set found [$lib findSite $site_name]] ne "NULL"} {
-    set site $found
-  }
-}
-set site_width [to_um [$site getWidth]]
-set row_height [to_um [$site getHeight]]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_target / $aspect_ratio)}]
-set rows [expr {2 * round($core_height / (2 * $row_height))}]
-set sites [expr {round($core_height * $aspect_ratio / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

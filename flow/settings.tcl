@@ -31,8 +31,10 @@ set tracks_script $platform_dir/openRoad/make_tracks.tcl
 
 # floorplan
 set site_name asap7sc7p5t
-set utilization 0.52
-set aspect_ratio 1.25
+# outline of RTL freeze, 3,431 sites by 548 rows, which 52% starting
+# utilization at 1.25:1 gave the netlist of that freeze
+set core_width 185.274
+set core_height 147.96
 set core_margin 2.16
 set west_strip 20.0
 # macros sit on multiples of 2.16 um in y, the least step that keeps both

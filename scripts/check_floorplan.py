@@ -11,6 +11,11 @@ from collections import defaultdict
 # targets of the specification
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.01
+# outline of RTL freeze, in um, and the bound on the die
+FROZEN_CORE = (185.274, 147.96)
+FROZEN_DIE = (189.594, 152.28)
+DIE_AREA_MAX = 28900.0
+OUTLINE_TOLERANCE = 0.0005
 ASPECT_RATIO = 1.25
 ASPECT_TOLERANCE = 0.01
 WEST_STRIP = 20.0
@@ -195,10 +200,18 @@ def check_floorplan(design, settings, sizes, netlist):
     core_width = row_x1 - row_x0
     core_height = row_y1 - row_y0
 
-    report(abs(float(settings["utilization"]) - UTILIZATION) < 1e-6, "settings/utilization",
-           f"{settings['utilization']} against {UTILIZATION}")
-    report(abs(float(settings["aspect_ratio"]) - ASPECT_RATIO) < 1e-6, "settings/aspect_ratio",
-           f"{settings['aspect_ratio']} against {ASPECT_RATIO}")
+    settings_core = (float(settings["core_width"]), float(settings["core_height"]))
+    report(all(abs(a - b) <= OUTLINE_TOLERANCE for a, b in zip(settings_core, FROZEN_CORE)),
+           "settings/outline",
+           f"core {settings_core[0]:.3f} x {settings_core[1]:.3f} um against "
+           f"{FROZEN_CORE[0]:.3f} x {FROZEN_CORE[1]:.3f} um of RTL freeze")
+    die = (x1 - x0, y1 - y0)
+    report(all(abs(a - b) <= OUTLINE_TOLERANCE for a, b in zip(die, FROZEN_DIE))
+           and die[0] * die[1] <= DIE_AREA_MAX, "die/outline",
+           f"die {die[0]:.3f} x {die[1]:.3f} um = {die[0] * die[1]:.0f} um2 against "
+           f"{FROZEN_DIE[0]:.3f} x {FROZEN_DIE[1]:.3f} um of RTL freeze, at most {DIE_AREA_MAX:.0f} um2")
+    report(all(abs(a - b) <= OUTLINE_TOLERANCE for a, b in zip((core_width, core_height), FROZEN_CORE)),
+           "die/core", f"rows span {core_width:.3f} x {core_height:.3f} um")
 
     macro_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1]
                      for c in design["components"].values()

@@ -71,3 +71,9 @@ macro_mw.fakeram_256x64 = 3.0
 [[goal]]
 figure = "bench_updates_per_kcycle"
 min = 990
+
+# outline at RTL freeze: 52% starting utilization at an aspect ratio of 1.25:1
+# gives a die of 189.59 x 152.28 um
+[[goal]]
+figure = "die_area_um2"
+max = 28900
