@@ -69,8 +69,11 @@ FINAL_CHECKS := check_floorplan test_check_floorplan check_clock_tree check_cloc
 .PHONY: signoff
 
 signoff: $(FLOW_DIR)/final.gds
-	-signoff run signoff/hmu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	@passed=0; failed=0; \
+	mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	signoff run signoff/hmu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_OUT)/signoff.log || status=$$?; \
+	verdict=$$(grep -v '^$$' $(SIGNOFF_OUT)/signoff.log | tail -1); \
+	passed=0; failed=0; \
 	for check in $(FINAL_CHECKS); do \
 	  echo "== $$check"; \
 	  if $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FLOW_DIR)/final.v \
@@ -79,4 +82,6 @@ signoff: $(FLOW_DIR)/final.gds
 	  else failed=$$((failed + 1)); echo "== $$check failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	echo "sign-off command: $$verdict (exit $$status)"; \
+	case "$$verdict" in "SIGNOFF PASS"*) ;; *) exit 1;; esac; \
+	test $$status -eq 0 -a $$failed -eq 0
