@@ -214,4 +214,9 @@ module hmu_ingress
   current_not_empty : assert property (@(posedge clk_core) disable iff (core_rst !== 1'b0)
     beat_valid |-> current_kind != SLOT_EMPTY);
 
+  // the core side reads the Gray write pointer through a synchronizer, so
+  // the pointer may jump back to zero only while the core side is held in
+  // reset; a jump at any other time replays old beats
+  clear_in_core_reset : assert property (@(posedge clk_fabric) write_clear |-> core_reset_seen);
+
 endmodule

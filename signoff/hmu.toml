@@ -66,3 +66,18 @@ reason = "reset pins, each synchronized in its own domain"
 what = "unread_input"
 names = ["rec_data[40]", "rec_data[41]", "rec_data[42]", "rec_data[43]", "rec_data[44]", "rec_data[45]", "rec_data[46]", "rec_data[47]", "rec_data[48]", "rec_data[49]", "rec_data[50]", "rec_data[51]", "rec_data[52]", "rec_data[53]", "rec_data[54]", "rec_data[55]", "rec_data[56]", "rec_data[57]", "rec_data[58]", "rec_data[59]", "rec_data[104]", "rec_data[105]", "rec_data[106]", "rec_data[107]", "rec_data[108]", "rec_data[109]", "rec_data[110]", "rec_data[111]", "rec_data[112]", "rec_data[113]", "rec_data[114]", "rec_data[115]", "rec_data[116]", "rec_data[117]", "rec_data[118]", "rec_data[119]", "rec_data[120]", "rec_data[121]", "rec_data[122]", "rec_data[123]"]
 reason = "bits 59:40 of each record slot are reserved and ignored, as the interface states, so the FIFO does not store them"
+
+# forwarding of back-to-back updates to one table word (DR-12)
+[[fault]]
+patch = "tests/cases/fault_forwarding.patch"
+fails = "bench:run/test=review_exact,seed=11"
+
+# replay of old record FIFO beats after a fabric reset alone (R2-2)
+[[fault]]
+patch = "tests/cases/fault_fifo_replay.patch"
+fails = "bench:run/test=resets,seed=8"
+
+# a relink that starts before the one ahead of it has written its words (DR-2)
+[[fault]]
+patch = "tests/cases/fault_relink_overlap.patch"
+fails = "bench:run/test=review_lists,seed=9"
