@@ -373,18 +373,6 @@ foreach region [dict keys $taps] {
 }
 detailed_placement
 
-# macros back on the register tree, each behind a buffer of its own beside
-# its pin, which the tap tree then treats like a gate
-set count 0
-dict for {iterm region} $macro_pins {
-  set buffer [add_buffer clk_core_macro_$count $macro_clock_cell [center [$iterm getBBox]]]
-  [$buffer findITerm A] connect [$block findNet clk_core_tap_$region]
-  $iterm connect [add_net clk_core_macro_$count $buffer]
-  lappend trunk_buffers $buffer
-  incr count
-}
-detailed_placement
-
 clock_tree_synthesis -clk_nets [lmap net $leaf_roots {$net getName}] -buf_list $clock_buffers \
   -root_buf [lindex $clock_buffers end] -max_skew $clock_max_skew -apply_ndr none \
   -distance_between_buffers $clock_buffer_distance
@@ -410,14 +398,68 @@ dict for {name arrival} $branch_arrivals {
     [$branch findITerm Y] connect [add_net clk_core_delay_${name}_$count $branch]
     [$delay findITerm A] connect [$block findNet clk_core_delay_${name}_$count]
     [$delay findITerm Y] connect $old_net
+    estimate_parasitics -placement
+    set short $arrival
+    set arrival [mean_arrival [dict get $branch_pins $name]]
+
+    # a buffer that overshoots the target by more than it was short is
+    # taken out again, since every register of the tap would carry it
+    if {$arrival - $target > $target - $short} {
+      set between [[$branch findITerm Y] getNet]
+      odb::dbInst_destroy $delay
+      [$branch findITerm Y] disconnect
+      odb::dbNet_destroy $between
+      [$branch findITerm Y] connect $old_net
+      estimate_parasitics -placement
+      set arrival [mean_arrival [dict get $branch_pins $name]]
+      break
+    }
     lappend trunk_buffers $delay
     incr count
-    estimate_parasitics -placement
-    set arrival [mean_arrival [dict get $branch_pins $name]]
   }
   puts [format "trunk: tap %-7s mean arrival %.1f ps after %d delay buffers, target %.1f ps" \
     $name $arrival $count $target]
 }
+# macros on the tap nets, outside the balanced trees, so that they are
+# clocked a little ahead of their registers. Their inputs have a hold time of 50 ps,
+# and a clock that came later than the registers' took several hold buffers
+# on every pin. Each buffer stands halfway to its pin, so that neither wire
+# breaks the clock slew limit.
+set count 0
+dict for {iterm region} $macro_pins {
+  set tap_point [center [[$block findInst clk_core_tap_${region}_buf] getBBox]]
+  set buffer [add_buffer clk_core_macro_$count $macro_clock_cell \
+    [along $tap_point [center [$iterm getBBox]] 0.5]]
+  [$buffer findITerm A] connect [$block findNet clk_core_tap_$region]
+  $iterm connect [add_net clk_core_macro_$count $buffer]
+  lappend trunk_buffers $buffer
+  incr count
+}
+
+# each macro then gets delay buffers ahead of its own until it is clocked
+# no more than the lead before the registers, so that the skew stays within
+# the limit
+estimate_parasitics -placement
+set macro_target [expr {$target - $macro_clock_lead}]
+for {set index 0} {$index < $count} {incr index} {
+  set buffer [$block findInst clk_core_macro_${index}_buf]
+  set macro_pin [lindex [loads_of [[$buffer findITerm Y] getNet]] 0]
+  set pin_name "[[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]"
+  set delays 0
+  while {$macro_target - [get_property [get_pins $pin_name] arrival_max_rise] > $region_tolerance} {
+    set tap_net [[$buffer findITerm A] getNet]
+    set delay [add_buffer clk_core_macro_delay_${index}_$delays $trunk_cell [$buffer getLocation]]
+    [$buffer findITerm A] disconnect
+    [$delay findITerm A] connect $tap_net
+    [$buffer findITerm A] connect [add_net clk_core_macro_delay_${index}_$delays $delay]
+    lappend trunk_buffers $delay
+    incr delays
+    estimate_parasitics -placement
+  }
+  puts [format "trunk: %s clocked at %.1f ps after %d delay buffers, target %.1f ps" \
+    $pin_name [get_property [get_pins $pin_name] arrival_max_rise] $delays $macro_target]
+}
+
 detailed_placement
 foreach inst $trunk_buffers {
   $inst setPlacementStatus FIRM

@@ -7,7 +7,7 @@ foreach lib $liberty_files {
 foreach lib $fast_liberty_files {
   read_liberty -corner fast $lib
 }
-read_db $build_dir/9_route.odb
+read_db $build_dir/9_eco.odb
 
 # fill
 filler_placement $fill_cells

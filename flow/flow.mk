@@ -94,7 +94,7 @@ test_check_floorplan: $(FLOW_DIR)/placed.def
 	done
 
 # clock tree, routing and finish
-.PHONY: cts grt route finish gds check_clock_tree check_clock_layers test_clock_checks
+.PHONY: cts grt route eco finish gds check_clock_tree check_clock_layers test_clock_checks
 
 # the router's own hold on the trunk layers, a hook beside the tool settings
 ROUTE_HOOK ?= $(wildcard tools/route_hook.tcl)
@@ -102,6 +102,7 @@ ROUTE_HOOK ?= $(wildcard tools/route_hook.tcl)
 cts: $(FLOW_DIR)/7_cts.odb
 grt: $(FLOW_DIR)/8_grt.odb
 route: $(FLOW_DIR)/9_route.odb
+eco: $(FLOW_DIR)/9_eco.odb
 finish: $(FLOW_DIR)/10_final.odb
 gds: $(FLOW_DIR)/final.gds
 
@@ -110,16 +111,24 @@ $(FLOW_DIR)/7_cts.odb: flow/cts.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/6_p
 
 $(FLOW_DIR)/8_grt.odb: export ROUTE_STAGE = global
 $(FLOW_DIR)/8_grt.odb: export ROUTE_HOOK := $(ROUTE_HOOK)
-$(FLOW_DIR)/8_grt.odb: flow/route.tcl flow/scan_enable.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(ROUTE_HOOK) $(FLOW_DIR)/7_cts.odb
+$(FLOW_DIR)/8_grt.odb: flow/route.tcl flow/modes.tcl flow/scan_enable.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(ROUTE_HOOK) $(FLOW_DIR)/7_cts.odb
 	$(call flow_stage,route,8_grt)
 
 $(FLOW_DIR)/9_route.odb: export ROUTE_STAGE = detailed
 $(FLOW_DIR)/9_route.odb: export ROUTE_HOOK := $(ROUTE_HOOK)
-$(FLOW_DIR)/9_route.odb: flow/route.tcl flow/scan_enable.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(ROUTE_HOOK) $(FLOW_DIR)/8_grt.odb
+$(FLOW_DIR)/9_route.odb: flow/route.tcl flow/modes.tcl flow/scan_enable.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(ROUTE_HOOK) $(FLOW_DIR)/8_grt.odb
 	$(call flow_stage,route,9_route)
 
+# repair of the last misses on the extracted routes, a hook beside the tool
+# settings
+ECO_HOOK ?= $(wildcard tools/eco_hook.tcl)
+
+$(FLOW_DIR)/9_eco.odb: export ECO_HOOK := $(ECO_HOOK)
+$(FLOW_DIR)/9_eco.odb: flow/eco.tcl flow/modes.tcl flow/scan_enable.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(ECO_HOOK) $(FLOW_DIR)/9_route.odb
+	$(call flow_stage,eco,9_eco)
+
 $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: flow/finish.tcl \
-  $(FLOW_SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/9_route.odb
+  $(FLOW_SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/9_eco.odb
 	$(call flow_stage,finish,10_final)
 
 # GDS merge, run from the DEF's own folder
@@ -176,3 +185,13 @@ test_clock_checks: $(FLOW_DIR)/10_final.odb
 	  echo "$$name: fails as expected"; \
 	  grep '^FAIL' $$log; \
 	done
+
+# cells of the final layout by class, with the nets that repair buffered
+# and the paths that took hold buffers
+.PHONY: cell_classes
+
+cell_classes: $(FLOW_DIR)/reports/cell_classes.txt
+
+$(FLOW_DIR)/reports/cell_classes.txt: scripts/cell_classes.tcl flow/modes.tcl $(FLOW_DIR)/10_final.odb
+	CHECK_DATABASE=$(FLOW_DIR)/10_final.odb CHECK_OUT=$@ $(FLOW_ENV) \
+	  $(PNR) -threads $(THREADS) -exit scripts/cell_classes.tcl > $(FLOW_DIR)/cell_classes.log 2>&1

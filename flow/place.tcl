@@ -55,12 +55,19 @@ foreach inst [$block getInsts] {
 set_placement_padding -instances [get_cells $crowded] -left $band_padding -right $band_padding
 puts "place: [llength $crowded] cells padded in the band above the column pair"
 
+# scan enable tree
+# scan_en is constant under the case analysis, which hides its slew from
+# repair, so its tree is built here from the pins' places and then kept
+# from later repairs, which would strip the buffers of a constant net
+build_scan_enable_tree $scan_enable_port $scan_enable_leaf_cell \
+  $scan_enable_leaf_size $scan_enable_branch_cell $scan_enable_branch_size
+lassign [scan_enable_tree $scan_enable_port] enable_nets enable_buffers
+set_dont_touch [get_nets $enable_nets]
+set_dont_touch [get_cells $enable_buffers]
+puts "place: scan enable tree of [llength $enable_buffers] buffers"
+
 # design rules
-# scan_en is constant under the case analysis, which hides its slew, so the
-# case is lifted while the nets are repaired. Its tree is then kept from
-# later repairs, which would strip the buffers of a constant net.
 estimate_parasitics -placement
-unset_case_analysis [get_ports $scan_enable_port]
 repair_design
 
 # port buffers, at every input that still meets logic directly
@@ -90,15 +97,6 @@ if {[llength $port_buffers]} {
   set_dont_touch [get_cells $port_buffers]
 }
 
-# scan enable tree
-lassign [scan_enable_tree $scan_enable_port] enable_nets enable_buffers
-set_dont_touch [get_nets $enable_nets]
-if {[llength $enable_buffers]} {
-  set_dont_touch [get_cells $enable_buffers]
-}
-puts "place: scan enable tree of [llength $enable_buffers] buffers"
-set_case_analysis 0 [get_ports $scan_enable_port]
-
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -123,6 +121,17 @@ close $summary
 report_worst_slack -max >> $reports/placed_summary.txt
 report_tns >> $reports/placed_summary.txt
 report_design_area >> $reports/placed_summary.txt
+unset_case_analysis [get_ports $scan_enable_port]
+set worst 0.0
+foreach net $enable_nets {
+  foreach pin [get_pins -of_objects [get_nets $net]] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+}
+set summary [open $reports/placed_summary.txt a]
+puts $summary [format "scan enable tree: %d buffers, worst slew %.1f ps" [llength $enable_buffers] $worst]
+close $summary
+set_case_analysis 0 [get_ports $scan_enable_port]
 report_checks -path_delay max -group_path_count $report_path_count -sort_by_slack -format end \
   >> $reports/placed_summary.txt
 report_checks -path_delay max -group_path_count $report_path_count -sort_by_slack \

@@ -97,13 +97,28 @@ set serpentine_band 10.0
 
 # placement
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-set place_density 0.60
+# the same spread as a density of 0.60 gave the netlist with the placer's
+# own buffers, which were a fifth of its area; packed tighter, the smaller
+# netlist doubled the share of the die over its routing capacity
+set place_density 0.50
+# the timing-driven placer buffers and sizes while the cells are still
+# clumped, and keeps what it added; with 0 it leaves the netlist alone and
+# the repair after placement buffers on the final wires
+set place_keep_resize 0
 set report_path_count 20
 # sites of padding at legalization for cells in the band above the
 # back-to-back columns, within this reach of the pair in um
 set band_padding 2
 set band_padding_reach 10.0
 set port_buffer_cell BUFx4_ASAP7_75t_R
+# scan enable tree: a leaf drives up to 30 enable pins (1 fF each) and
+# their wire, a branch up to eight leaves across a region, both well within
+# the 80 ps limit at the slow corner, since routes run longer than the
+# placement estimate
+set scan_enable_leaf_cell BUFx16f_ASAP7_75t_R
+set scan_enable_leaf_size 30
+set scan_enable_branch_cell BUFx16f_ASAP7_75t_R
+set scan_enable_branch_size 8
 
 # clock tree
 set clock_ports {clk_core clk_fabric}
@@ -121,13 +136,17 @@ set root_net_weight 0.6
 # gates whose own tree takes longer than this, in ps, get a tap of their own
 set early_gate_depth 90
 set region_tolerance 12
+# the macros are clocked this much ahead of the registers' mean arrival at
+# the slow corner, in ps, which takes part of their 50 ps input hold time
+# off the data paths; a lead of 40 ps put the skew over its limit once routed
+set macro_clock_lead 20
 # trunk wire below the trunk layers must stay this close to a pin, in um
 set stub_reach 1.0
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # longest wire between two cells of a tree below the taps, in um; a gate
 # with registers on both sides of the column pair otherwise drives a branch
-# over it that misses the slew limit
-set clock_buffer_distance 60.0
+# over it that misses the slew limit (63 ps once routed at 60 um)
+set clock_buffer_distance 52.0
 set trunk_width_factor 2
 set trunk_spacing_factor 2
 # the tree builder's bound leaves 20 ps of the limit for the trunk above
@@ -144,6 +163,11 @@ set layer_adjustment 0.25
 # and the signals between regions A and B cross the column pair on it
 set crossing_layer M6
 set crossing_adjustment 0.05
+
+# routed repair
+# the router's extraction and the sign-off extraction differ by a few
+# percent, so the last repair keeps 10% of the slew limit in hand
+set eco_slew_margin 10
 
 # finish
 # each threshold flavor has its own implant, so it needs fill of its own

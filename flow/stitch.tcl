@@ -252,6 +252,6 @@ close $report
 puts [exec cat $build_dir/reports/scan_chains.txt]
 
 global_connect
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven -density $place_density -keep_resize_below_overflow $place_keep_resize
 
 write_db $build_dir/5_stitch.odb

@@ -23,7 +23,8 @@ proc is_register_pin {iterm} {
 # that reaches a register or macro clock pin is a leaf net, any other one
 # belongs to the trunk
 proc walk {net} {
-  global trunk leaves
+  global trunk leaves net_clock current_clock
+  dict set net_clock [$net getName] $current_clock
   set leaf 0
   foreach iterm [loads_of $net] {
     if {[is_register_pin $iterm]} {
@@ -45,7 +46,9 @@ proc walk {net} {
 
 set trunk {}
 set leaves {}
+set net_clock {}
 foreach port $clock_ports {
+  set current_clock $port
   walk [[$block findBTerm $port] getNet]
 }
 
@@ -115,11 +118,13 @@ proc format_lengths {lengths} {
 
 set failed 0
 set total_trunk {}
+set by_clock {}
 puts "trunk nets"
 foreach net $trunk {
   lassign [layer_lengths $net] lengths strays
   dict for {layer length} $lengths {
     dict incr total_trunk $layer $length
+    dict incr by_clock [list [dict get $net_clock [$net getName]] trunk $layer] $length
   }
   puts [format "  %-28s %s" [$net getName] [format_lengths $lengths]]
   if {![dict size $lengths]} {
@@ -141,11 +146,20 @@ foreach net $leaves {
   lassign [layer_lengths $net] lengths strays
   dict for {layer length} $lengths {
     dict incr total_leaves $layer $length
+    dict incr by_clock [list [dict get $net_clock [$net getName]] leaves $layer] $length
   }
 }
 puts ""
 puts [format "trunk: %d nets, %s" [llength $trunk] [format_lengths $total_trunk]]
 puts [format "leaves: %d nets, %s" [llength $leaves] [format_lengths $total_leaves]]
+set groups {}
+dict for {key length} $by_clock {
+  lassign $key clock kind layer
+  dict set groups "$clock $kind" $layer $length
+}
+foreach group [lsort [dict keys $groups]] {
+  puts [format "%-18s %s" "$group:" [format_lengths [dict get $groups $group]]]
+}
 if {![llength $trunk]} {
   puts "FAIL trunk: no trunk net found"
   set failed 1

@@ -1,0 +1,39 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] scan_enable.tcl]
+
+define_corners slow fast
+foreach lib $liberty_files {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_liberty_files {
+  read_liberty -corner fast $lib
+}
+read_db $build_dir/9_route.odb
+source [file join [file dirname [info script]] modes.tcl]
+
+set reports $build_dir/reports
+file mkdir $reports
+set_extraction_rules_file $rc_rules
+extract_parasitics -ext_model_file $rc_rules
+report_slack $reports/eco_before.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/eco_before.txt
+puts [exec cat $reports/eco_before.txt]
+
+# repair on the extracted routes: the slew, load, setup and hold misses
+# that the estimates of global routing did not foresee, each round routed
+# and extracted again; the hook beside the tool settings does this with the
+# router's own command
+if {![info exists ::env(ECO_HOOK)] || $::env(ECO_HOOK) eq ""} {
+  error "the routed repair needs ECO_HOOK, a script that repairs and routes the routed design"
+}
+source $::env(ECO_HOOK)
+
+set antennas [check_antennas -report_file $reports/antenna.rpt]
+puts "antenna violations: $antennas"
+write_db $build_dir/9_eco.odb
+
+extract_parasitics -ext_model_file $rc_rules
+report_slack $reports/eco_summary.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/eco_summary.txt
+report_design_area >> $reports/eco_summary.txt
+puts [exec cat $reports/eco_summary.txt]
