@@ -3,7 +3,8 @@ PNR ?= laypnr
 SIM ?= poppy
 EQUIV ?= eqcheck
 
-THREADS ?= 3
+# the layout repeats exactly only at a fixed thread count
+THREADS ?= 6
 
 # slow corner libraries
 LIB_DIR := /opt/orfs/flow/platforms/asap7/lib/NLDM
