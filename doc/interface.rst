@@ -242,14 +242,49 @@ core is in reset. After the reset ends the HMU clears its eight memories in
 256 cycles and then sets STATUS.READY. Beats may be accepted into the FIFO
 during that time and are processed once READY is set.
 
-A fabric reset alone drops ``rec_ready`` and discards every beat that is
-still in the FIFO, and leaves the tables, the queues and the registers as
-they are. No beat is ever processed twice. ``rec_ready`` rises again only
-after the core side has seen the fabric reset end.
+The core side raises its hold request at the third core edge after
+``rst_core_n`` falls (two synchronizer flops and the request flop), and
+``rec_ready`` falls at the third fabric edge after that (two synchronizer
+flops and the ``rec_ready`` flop). Counting clock edges, a beat can
+therefore be accepted for at most 3 x 1.25 + 3 x 1.0 = 6.75 ns after the pin
+falls, or 9 ns if both synchronizers take an extra cycle to resolve. This
+holds for a core reset that starts after ``rec_ready`` has risen from any
+earlier reset. From the end of that window ``rec_ready`` stays low until the
+core has left reset. After the pin rises, the core side ends its hold at the
+fifth core edge (two synchronizer flops, the reset flop and two cycles in
+which the read pointer settles), and ``rec_ready`` rises at the third fabric
+edge after that, so it stays low for more than 4 x 1.25 + 2 x 1.0 = 7 ns.
+
+A fabric reset alone drops ``rec_ready`` at the third fabric edge after
+``rst_fabric_n`` falls, and leaves the tables, the queues and the registers
+as they are. The core side sees the reset two core edges later, at most
+3 x 1.0 + 2 x 1.25 = 5.5 ns after the pin falls, and pops no beat from then
+on. Until then it pops at most one beat per core edge, which is 5 beats in
+5.5 ns. Of the beats that wait in the FIFO when the pin falls, together with
+those accepted before ``rec_ready`` falls, at most the 5 oldest are
+therefore still processed, and all others are discarded. The figure becomes
+7 if both synchronizers take an extra cycle to resolve. The beats processed
+are always the oldest ones, so the records counted are those of a leading
+run of the accepted beats. No beat is ever processed twice. ``rec_ready``
+rises again only after the core side has seen the fabric reset end.
 
 ``desc_valid`` is low while the core is in reset and until READY is set.
 ``rec_ready`` is low while either side is in reset and until both have left
 reset and seen each other do so.
+
+Scan
+----
+
+``scan_en`` must be 0 in functional mode. While it is 1 the flops shift
+along the scan chains, the clock gates are open, and every memory has
+``ce_in`` held low, so that a shift neither reads nor writes the memories. A
+write that waits in a write queue or in the relink sequencer when
+``scan_en`` rises is lost. Nothing at the ports is defined from the rise of
+``scan_en`` until the HMU has been reset, because the state of every flop is
+unknown after a shift. Both resets must be asserted together, as at
+power-up, before ``scan_en`` falls, and held for their minimum length;
+records may be sent again once STATUS.READY is set. The core reset clears the
+memories, so no table or list content survives a shift in functional use.
 
 Timing at the ports
 -------------------

@@ -425,3 +425,53 @@ Power
 Static IR drop stays within 2% of the supply per rail, measured from the
 block's M9 pins, with each macro taken at 3 mW when enabled. SLVT cells are
 at most 35% of the cells.
+
+Verification
+------------
+
+The testbench checks the block at its ports against the reference model,
+and the sign-off command's rules keep it there, with no probe inside the
+design. The RTL's own assertions run with it, and they hold in functional
+mode only, so each is off while ``scan_en`` is 1 or its reset is active.
+The exception is the check in each macro wrapper that ``ce_in`` is low
+whenever ``scan_en`` is 1, which no port can show: the interface defines
+nothing from the rise of ``scan_en`` until both resets, and the core reset
+clears the memories. The testbench holds ``scan_en`` high with writes
+queued in a write queue and relinks in progress, asserts both resets before
+``scan_en`` falls, and then checks the recovery against the model, so a
+wrapper that enables its macro under ``scan_en`` fails that run.
+
+Two mutants of the sign-off mutant check change nothing at the ports in a
+simulation without metastability, and are kept as survivors:
+
+- The relink FIFO's empty flag without its staged pushes (``staged_push ==
+  '0`` taken as true in ``hmu_relink_fifo``). The flag feeds only
+  STATUS.IDLE, through the link unit's idle term. A push is staged in the
+  cycle after the C4 of the record, sweep word or mark that made the
+  request, and each of these operations writes its word. In that cycle the
+  write therefore stands in its bank's write queue, either as a new entry or
+  merged into one that is not leaving, so the table unit is not idle
+  either, and STATUS.IDLE reads the same in every cycle.
+
+- The fabric-side view of the core reset (``core_reset_seen`` in
+  ``hmu_ingress``). It lets the fabric side clear its write pointer only
+  while the core side is in reset as well, so that the Gray pointer never
+  jumps while the core side samples it. It plays no part in stopping
+  transfers, which ``rec_ready`` does through the hold handshake. Seen as
+  always 1, the write pointer is also cleared during a fabric reset alone.
+  The jump leaves the fabric side one fabric cycle after the fabric reset
+  flag, so the core side is flushing by the time it arrives and pops
+  nothing, and its read pointer steps round to the cleared pointer, up to
+  15 places instead of 8. The flush holds ``rec_ready`` low until it ends,
+  after which both pointers stand at 0 where the design has both at the old
+  write pointer. No beat is let through or lost. Only the rise of
+  ``rec_ready`` after a fabric reset of the minimum length moves, by up to
+  2 ns, and stays inside the 3 + 4 x 1.25 + 3 = 11 ns that the handshake
+  allows after the pin rises, so no bound that the design itself meets can
+  tell the two apart. Seen as always 0, the write pointer is never cleared
+  and the read pointer is cleared alone while both sides are in reset. The
+  flush that follows, while either side is still in reset, steps it back up
+  to the write pointer, so again no beat is let through or lost, and the
+  rise of ``rec_ready`` after both resets comes up to 15 ns later. A
+  metastable sample of the jumping pointer, which the simulation does not
+  model, is what the logic guards against.

@@ -168,6 +168,6 @@ module hmu_candidate_list
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) take |-> !full);
+  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) take |-> !full);
 
 endmodule

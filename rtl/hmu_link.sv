@@ -612,14 +612,14 @@ module hmu_link
 
   // checks
   for (genvar q = 0; q < QUEUES; q++) begin : g_queue_check
-    head_tail_agree: assert property (@(posedge clk) disable iff (rst !== 1'b0) head[q].valid == tail[q].valid);
+    head_tail_agree: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) head[q].valid == tail[q].valid);
   end
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_check
-    write_after_read: assert property (@(posedge clk) disable iff (rst !== 1'b0) grant_write[slot] |-> slot_loaded[slot] && slot_alloc[slot]);
+    write_after_read: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) grant_write[slot] |-> slot_loaded[slot] && slot_alloc[slot]);
   end
 
-  one_relink_at_a_time: assert property (@(posedge clk) disable iff (rst !== 1'b0) begin_relink |-> seq_free);
+  one_relink_at_a_time: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) begin_relink |-> seq_free);
 
   // a request that names the wrong list would move a head or tail of another queue
   logic [QUEUES-1:0] head_is_e;
@@ -633,11 +633,11 @@ module hmu_link
 
   assign e_was_linked = e_link.prev.valid || e_link.next.valid || (head_is_e != '0);
 
-  leave_named_queue: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  leave_named_queue: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0)
     (commit_relink && !noop && request_kind != RELINK_APPEND)
     |-> (head_is_e[request_from] == !role_p.valid) && ((tail[request_from] == role_e) == !role_n.valid));
 
-  append_only_unlinked: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  append_only_unlinked: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0)
     (commit_relink && request_kind == RELINK_APPEND) |-> !e_was_linked);
 
 endmodule

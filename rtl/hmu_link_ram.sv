@@ -10,14 +10,21 @@ module hmu_link_ram
   output logic [LINK_W-1:0] rdata
 );
 
+  logic macro_enable;
+
   // no access while the scan chains shift
+  assign macro_enable = ce & ~scan_en;
+
   fakeram_256x64 u_macro (
     .clk     (clk),
-    .ce_in   (ce & ~scan_en),
+    .ce_in   (macro_enable),
     .we_in   (we),
     .addr_in (addr),
     .wd_in   (wdata),
     .rd_out  (rdata)
   );
+
+  // checks
+  disabled_in_shift : assert property (@(posedge clk) scan_en |-> !macro_enable);
 
 endmodule

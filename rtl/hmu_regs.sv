@@ -263,10 +263,10 @@ module hmu_regs
   end
 
   // checks
-  one_debug_read : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  one_debug_read : assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0)
     !(debug_table_valid && debug_link_valid));
 
-  no_load_over_response : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  no_load_over_response : assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0)
     rsp_load |-> !rsp_valid);
 
 endmodule

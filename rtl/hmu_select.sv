@@ -334,8 +334,8 @@ module hmu_select
   assign idle = walks_off && (mark_pending == '0) && (link_order_count == '0) && (table_order_count == '0);
 
   // checks
-  link_order_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) link_order_count <= 2'd2);
-  table_order_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) table_order_count <= 2'd2);
-  no_orphan_response: assert property (@(posedge clk) disable iff (rst !== 1'b0) table_rsp_valid |-> table_order_count != '0);
+  link_order_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) link_order_count <= 2'd2);
+  table_order_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) table_order_count <= 2'd2);
+  no_orphan_response: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) table_rsp_valid |-> table_order_count != '0);
 
 endmodule

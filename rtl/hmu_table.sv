@@ -361,16 +361,16 @@ module hmu_table
 
 `ifndef SYNTHESIS
   // checks
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(bank_record_valid))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) $onehot0(bank_record_valid))
     else $error("two records in c4");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(relink_push[0] && (relink_room == 2'd0)))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) !(relink_push[0] && (relink_room == 2'd0)))
     else $error("relink push without room");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(relink_push[1] && (relink_room != 2'd2)))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) !(relink_push[1] && (relink_room != 2'd2)))
     else $error("second relink push without room");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(relink_push[1] && !relink_push[0]))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) !(relink_push[1] && !relink_push[0]))
     else $error("relink slot 1 used before slot 0");
 `endif
 

@@ -121,6 +121,28 @@ module hmu_tb;
 
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
 
+  // times of the last 512 core edges, taken from the clock itself because a
+  // simulator may round the half period
+  longint core_edges = 0;
+  realtime core_edge_time[512];
+
+  always @(posedge clk_core) begin
+    core_edge_time[core_edges % 512] = $realtime;
+    core_edges++;
+  end
+
+  function automatic realtime edge_time(longint index);
+    return core_edge_time[index % 512];
+  endfunction
+
+  // the first recorded core edge at or after the given time
+  function automatic longint edge_from(realtime time_ns);
+    longint index;
+    index = core_edges - 1;
+    while (index > core_edges - 511 && index > 0 && edge_time(index - 1) >= time_ns - 0.0005) index--;
+    return index;
+  endfunction
+
   // watchdog
 
   real watchdog_ns = 2.0e6;
@@ -150,10 +172,47 @@ module hmu_tb;
   longint starved_cycles = 0;
   longint blocked_cycles = 0;
 
+  realtime accepted_time[$];
+  realtime last_accept_time = 0;
+
   always @(negedge rst_core_n) core_fall_time = $realtime;
   always @(posedge rst_core_n) core_rise_time = $realtime;
   always @(negedge rst_fabric_n) fabric_fall_time = $realtime;
   always @(posedge rst_fabric_n) fabric_rise_time = $realtime;
+
+  // reset windows at the record port, counted in clock edges
+  localparam real FABRIC_READY_FALL = 3.0;
+  localparam real CORE_READY_FALL = 6.75;
+  localparam real CORE_READY_RELEASE = 7.0;
+
+  // times are whole picoseconds, so a small margin keeps a difference that
+  // equals a limit from reading as beyond it
+  function automatic bit later_than(realtime since, real limit);
+    return $realtime - since > limit + 0.0005;
+  endfunction
+
+  // a pin change in the time step of a clock edge may be seen here before
+  // its time is recorded, and then counts as happening now
+  function automatic realtime core_fall();
+    return core_rise_time > core_fall_time ? $realtime : core_fall_time;
+  endfunction
+
+  function automatic realtime core_rise();
+    return core_fall_time > core_rise_time ? $realtime : core_rise_time;
+  endfunction
+
+  function automatic realtime fabric_fall();
+    return fabric_rise_time > fabric_fall_time ? $realtime : fabric_fall_time;
+  endfunction
+
+  function automatic realtime fabric_rise();
+    return fabric_fall_time > fabric_rise_time ? $realtime : fabric_rise_time;
+  endfunction
+
+  function automatic bit core_ready_low();
+    if (!rst_core_n) return later_than(core_fall(), CORE_READY_FALL);
+    return !later_than(core_rise(), CORE_READY_RELEASE);
+  endfunction
 
   initial begin
     forever begin
@@ -161,14 +220,19 @@ module hmu_tb;
       if (rec_valid && rec_ready) begin
         check_acceptance();
         accepted_beats++;
+        last_accept_time = $realtime;
         if (log_accepted) begin
           accepted_log.push_back(rec_data[63:0]);
           accepted_log.push_back(rec_data[127:64]);
+          accepted_time.push_back($realtime);
         end
         void'(beats.pop_front());
       end
-      if (fabric_fall_time > 0 && !rst_fabric_n && $realtime - fabric_fall_time > 3.5 && rec_ready !== 1'b0)
+      if (fabric_fall_time > 0 && !rst_fabric_n && later_than(fabric_fall(), FABRIC_READY_FALL) && rec_ready !== 1'b0)
         fail("rec_ready not low while the fabric side is in reset");
+      if (core_ready_low() && rec_ready !== 1'b0)
+        fail($sformatf("rec_ready high %0.3f ns after rst_core_n %s", $realtime - (rst_core_n ? core_rise() : core_fall()),
+                       rst_core_n ? "rose" : "fell"));
       if (measuring) begin
         if (!rec_valid) starved_cycles++;
         else if (!rec_ready) blocked_cycles++;
@@ -188,10 +252,15 @@ module hmu_tb;
   function automatic void check_acceptance();
     realtime now;
     now = $realtime;
-    if (!rst_fabric_n && now - fabric_fall_time > 3.5) fail("beat accepted while the fabric side is in reset");
-    if (!rst_core_n && now - core_fall_time > 12.0) fail("beat accepted while the core is in reset");
-    if (rst_fabric_n && now - fabric_rise_time < 2.0) fail("beat accepted right after the fabric reset ended");
-    if (rst_core_n && now - core_rise_time < 2.5) fail("beat accepted right after the core reset ended");
+    if (!rst_fabric_n && later_than(fabric_fall(), FABRIC_READY_FALL)) fail("beat accepted while the fabric side is in reset");
+    if (!rst_core_n && later_than(core_fall(), CORE_READY_FALL)) fail("beat accepted while the core is in reset");
+    if (rst_fabric_n && now - fabric_rise() < 2.0) fail("beat accepted right after the fabric reset ended");
+    if (rst_core_n && !later_than(core_rise(), CORE_READY_RELEASE)) fail("beat accepted right after the core reset ended");
+  endfunction
+
+  function automatic void clear_accepted();
+    accepted_log.delete();
+    accepted_time.delete();
   endfunction
 
   function automatic void push_slot(bit [63:0] slot);
@@ -252,10 +321,16 @@ module hmu_tb;
   longint last_demotion_cycle[bit [39:0]];
   int sent_since_sync[bit [39:0]];
 
+  // set from a rise of scan_en until the next core reset, while the
+  // descriptor port carries nothing defined
+  bit outputs_unknown = 0;
+
   initial begin
     forever begin
       @(posedge clk_core);
-      if (rst_core_n) begin
+      if (outputs_unknown) begin
+        held_valid = 0;
+      end else if (rst_core_n) begin
         if (held_valid && (!desc_valid || desc_data !== held_data)) fail($sformatf("descriptor %h changed before it was taken", held_data));
         if (desc_valid && core_cycle - reset_release_cycle < 256) fail("desc_valid high before the memories could be cleared");
         if (desc_valid && desc_ready) take_descriptor(desc_data);
@@ -893,6 +968,7 @@ module hmu_tb;
   task automatic power_up();
     rst_core_n = 0;
     rst_fabric_n = 0;
+    outputs_unknown = 0;
     wait_core(30);
     rst_core_n = 1;
     #(0.1 * real'(rand_below(20)));
@@ -1666,7 +1742,7 @@ module hmu_tb;
     log_accepted = 0;
     model.reset();
     replay(after_reset, accepted_log.size());
-    accepted_log.delete();
+    clear_accepted();
     wait_ready();
     if (model.accesses == 0) fail($sformatf("%s: no beat taken after the reset", label));
     check_reg(CTRL, label);
@@ -1700,15 +1776,166 @@ module hmu_tb;
     read_reg(ACCESSES, accesses);
     lost = access_slots(0, accepted_log.size()) - int'(accesses - start_accesses);
     if (lost < 0) fail($sformatf("%s: %0d more records counted than accepted", label, -lost));
-    if (lost % 2 != 0 || lost > 20) fail($sformatf("%s: %0d records lost at the fabric reset", label, lost));
+    // whatever is lost was in the FIFO when the core side saw the reset
+    if (lost % 2 != 0 || lost > 16) fail($sformatf("%s: %0d records lost at the fabric reset", label, lost));
     if (after_reset - before_reset > 8) fail($sformatf("%s: %0d slots accepted while the fabric reset was low", label, after_reset - before_reset));
     model.copy_from(saved);
     if (lost >= 0 && lost <= after_reset) begin
       replay(0, after_reset - lost);
       replay(after_reset, accepted_log.size());
     end
-    accepted_log.delete();
+    clear_accepted();
     check_exact(label);
+  endtask
+
+  // a core reset of the minimum length whose pin changes 0.3 ns after a
+  // core edge. the fabric edges repeat every 4 core edges, so the class of
+  // the last edge before the rise (mod 4) sets the phase of every later one
+  task automatic core_reset_aligned(int rise_class, output longint rise_index);
+    @(posedge clk_core);
+    #0.3;
+    while ((core_edges + 15) % 4 != rise_class) begin
+      @(posedge clk_core);
+      #0.3;
+    end
+    rst_core_n = 0;
+    repeat (16) @(posedge clk_core);
+    #0.3;
+    rise_index = core_edges - 1;
+    rst_core_n = 1;
+  endtask
+
+  bit [39:0] pop_pages[$];
+
+  // 12 beats of one record each: the first 8 fill the FIFO while the
+  // memories are cleared, the other 4 wait in the bench
+  task automatic fill_after_core_reset(int rise_class, output longint rise_index);
+    core_reset_aligned(rise_class, rise_index);
+    model.reset();
+    clear_accepted();
+    log_accepted = 1;
+    foreach (pop_pages[k]) beats.push_back({empty_slot(), access_slot(pop_pages[k], k % 2, 0)});
+  endtask
+
+  // the core side pops its first beat at a fixed edge after the core reset,
+  // one per cycle from then on. a fabric reset that falls up to 5.6 ns
+  // before that edge finds all 8 beats waiting, and at most 5 of them may
+  // still be counted
+  task automatic fabric_reset_at_first_pop();
+    localparam int MOST_COUNTED = 5;
+    localparam real BEFORE_POP[11] = '{0.1, 0.35, 0.6, 0.85, 1.1, 1.35, 1.85, 2.6, 3.6, 4.6, 5.6};
+    longint rise_index;
+    longint first_pop;
+    int ready_edges;
+    int most;
+    pop_pages.delete();
+    for (int k = 0; k < 12; k++) begin
+      bit [39:0] page;
+      page = random_page();
+      pop_pages.push_back(page);
+      page_known[page] = 1;
+      page_tier[page] = 0;
+      touched_word[word_of(page)] = 1;
+    end
+
+    // the first pop shows as the first beat accepted after the FIFO was
+    // full: 3 fabric edges to cross the read pointer and register
+    // rec_ready, and one more to take the beat
+    fill_after_core_reset(0, rise_index);
+    while (accepted_time.size() < 9) @(posedge clk_fabric);
+    first_pop = edge_from(accepted_time[8] - 4.0);
+    ready_edges = int'(first_pop - rise_index);
+    $display("first pop %0d core edges after the core reset, %0.3f ns before the ninth beat was taken",
+             ready_edges, accepted_time[8] - edge_time(first_pop));
+    if (accepted_time[7] > edge_time(first_pop) || accepted_time[8] - edge_time(first_pop) <= 3.0)
+      fail("first pop: the ninth beat does not follow one pop from a full FIFO");
+    drain();
+    log_accepted = 0;
+    replay(0, accepted_log.size());
+    clear_accepted();
+    check_reg(ACCESSES, "first pop");
+    check_reg(WRITES, "first pop");
+
+    // fine steps where the count is largest, coarse ones out to 5.6 ns
+    most = 0;
+    for (int rise_class = 0; rise_class < 4; rise_class++) begin
+      foreach (BEFORE_POP[step]) begin
+        string label;
+        real before_pop;
+        realtime fall;
+        int counted;
+        bit [31:0] accesses;
+        before_pop = BEFORE_POP[step];
+        label = $sformatf("fabric reset %0.2f ns before the first pop, class %0d", before_pop, rise_class);
+        fill_after_core_reset(rise_class, rise_index);
+
+        // the pin falls timed from the edge 5 cycles ahead of the first pop
+        do begin
+          @(posedge clk_core);
+          #0.1;
+        end while (core_edges - 1 < rise_index + ready_edges - 5);
+        fall = edge_time(rise_index + ready_edges - 5)
+             + 5.0 * (edge_time(rise_index + ready_edges - 5) - edge_time(rise_index + ready_edges - 6)) - before_pop;
+        #(fall - $realtime);
+        if (accepted_log.size() != 16 || beats.size() != 4)
+          fail($sformatf("%s: %0d beats in the FIFO and %0d waiting at the fall, not 8 and 4", label, accepted_log.size() / 2, beats.size()));
+        pulse(0, 1);
+        if (accepted_log.size() != 16) fail($sformatf("%s: %0d beats accepted while the fabric reset was low", label, accepted_log.size() / 2 - 8));
+        drain();
+        log_accepted = 0;
+        read_reg(ACCESSES, accesses);
+        counted = int'(accesses) - access_slots(16, accepted_log.size());
+        if (counted < 0 || counted > MOST_COUNTED) begin
+          fail($sformatf("%s: %0d of the 8 waiting beats counted", label, counted));
+          if (counted < 0) counted = 0;
+          if (counted > 8) counted = 8;
+        end
+        if (counted > most) most = counted;
+        replay(0, 2 * counted);
+        replay(16, accepted_log.size());
+        clear_accepted();
+        check_exact(label);
+      end
+    end
+    $display("fabric reset before the first pop: at most %0d of the 8 waiting beats counted", most);
+  endtask
+
+  // records at full rate to new pages, most of them in bank 0, so that its
+  // write queue fills, the relink sequencer is busy and beats still wait in
+  // the FIFO when scan_en rises. the state is unknown after the shift, so
+  // both resets follow as at power-up, and the run goes on from a clean table
+  task automatic scan_with_writes_queued();
+    bit [39:0] pages[$];
+    set_ctrl(1, 1);
+    pacing = 0;
+    for (int k = 0; k < 64; k++) pages.push_back(page_in_bank(k % 4 == 0 ? rand_below(4) : 0));
+    foreach (pages[k]) send_access(pages[k], k % 2, 0);
+    flush();
+    while (beats.size() > 0) @(posedge clk_fabric);
+
+    // the clock gates open under scan_en, so every gated register loads
+    // whatever reaches it, and reads return unknown words. both resets are
+    // asserted before scan_en falls, so that the state is cleared before
+    // the RTL's own checks, which hold in functional mode only, look again
+    @(negedge clk_core);
+    outputs_unknown = 1;
+    scan_en = 1;
+    for (int cycle = 0; cycle < 200; cycle++) begin
+      @(negedge clk_core);
+      scan_in = 16'(rand32());
+      if (cycle == 170) begin
+        rst_core_n = 0;
+        rst_fabric_n = 0;
+      end
+    end
+    scan_en = 0;
+    scan_in = '0;
+    power_up();
+
+    set_ctrl(1, 1);
+    pacing = 1;
+    foreach (pages[k]) send_access(pages[k], 0, 1);
+    check_exact("after scan");
   endtask
 
   task automatic test_resets();
@@ -1770,15 +1997,15 @@ module hmu_tb;
     end
     check_exact("beats offered in fabric resets");
     $display("subtest fabric reset with the FIFO full behind a stalled read");
-    // with desc_ready low the read responses back up and the beats behind
-    // the reads wait in the FIFO. how many beats the core takes before it
-    // stalls is not fixed, so the first few waiting beats may be counted,
-    // but never all of them and never a later one without the earlier ones
+    // with desc_ready low the fourth read waits in the beat register, so the
+    // core side pops nothing more and the FIFO fills with the last 8 beats
+    // accepted. desc_ready stays low until long after the core side has seen
+    // the reset, so exactly those 8 beats are lost
     for (int n = 0; n < 3; n++) begin
       int before_reset;
       int after_reset;
       int kept;
-      int prefix;
+      int expected;
       bit [31:0] start_accesses;
       bit [31:0] accesses;
       bit [31:0] value;
@@ -1786,7 +2013,7 @@ module hmu_tb;
       start_accesses = model.accesses;
       ready_low = 1;
       wait_core(2);
-      accepted_log.delete();
+      clear_accepted();
       log_accepted = 1;
       for (int k = 0; k < 4; k++) push_slot(read_slot(ACCESSES));
       for (int k = 0; k < 12; k++) begin
@@ -1800,6 +2027,8 @@ module hmu_tb;
       @(posedge clk_fabric);
       #(0.1 * real'(rand_below(10)));
       before_reset = accepted_log.size();
+      if (beats.size() == 0 || !later_than(last_accept_time, 20.0) || before_reset < 20)
+        fail($sformatf("stalled FIFO: not full at the fabric reset (%0d slots accepted, %0d beats waiting)", before_reset, beats.size()));
       pulse(0, 1);
       after_reset = accepted_log.size();
       if (after_reset != before_reset) fail($sformatf("stalled FIFO: %0d slots accepted while the fabric reset was low", after_reset - before_reset));
@@ -1809,23 +2038,21 @@ module hmu_tb;
       for (int k = 0; k < 4; k++) take_response(ACCESSES, value);
       read_reg(ACCESSES, accesses);
       kept = int'(accesses - start_accesses) - access_slots(after_reset, accepted_log.size());
-      prefix = -1;
-      for (int k = 4; k <= before_reset; k += 2) begin
-        if (access_slots(4, k) == kept) begin
-          prefix = k;
-          break;
-        end
-      end
+      expected = access_slots(0, before_reset - 16);
       $display("stalled FIFO %0d: %0d slots accepted before the fabric reset, %0d of their records counted", n, before_reset, kept);
-      if (prefix < 0) fail($sformatf("stalled FIFO: %0d records counted from before the reset, which is no whole first part of the beats", kept));
-      else if (prefix == before_reset && before_reset > 4) fail($sformatf("stalled FIFO: every one of the %0d beats waiting at the fabric reset was counted", (before_reset - 4) / 2));
-      if (prefix >= 0) replay(4, prefix);
+      if (kept != expected)
+        fail($sformatf("stalled FIFO: %0d records counted from before the reset, %0d expected with the last 8 beats lost", kept, expected));
+      replay(0, before_reset - 16);
       replay(after_reset, accepted_log.size());
-      accepted_log.delete();
+      clear_accepted();
       check_reg(ACCESSES, $sformatf("stalled FIFO %0d", n));
       check_reg(WRITES, $sformatf("stalled FIFO %0d", n));
     end
     check_exact("stalled FIFO");
+    $display("subtest fabric reset as the core side starts to pop");
+    fabric_reset_at_first_pop();
+    $display("subtest scan_en high with writes queued");
+    scan_with_writes_queued();
   endtask
 
   // design review cases
