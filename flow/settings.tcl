@@ -139,7 +139,7 @@ set region_tolerance 12
 # the macros are clocked this much ahead of the registers' mean arrival at
 # the slow corner, in ps, which takes part of their 50 ps input hold time
 # off the data paths; a lead of 40 ps put the skew over its limit once routed
-set macro_clock_lead 20
+set macro_clock_lead 35
 # trunk wire below the trunk layers must stay this close to a pin, in um
 set stub_reach 1.0
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
