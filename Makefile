@@ -20,6 +20,7 @@ synth: $(SYNTH_DIR)/hmu.v
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include views/views.mk
 
 # continuous integration: function, then the flow through placement with its
 # checks, the equivalence of the placed netlist, the early constraint run and
@@ -61,14 +62,14 @@ ci_own_checks: own_checks
 
 ci_test_own_checks: test_own_checks
 
-# the whole block from a clean checkout to GDS, the sign-off command on it,
-# and the project's own checks on the final layout
+# the whole block from a clean checkout to GDS and its hand-off views, the
+# sign-off command on it, and the project's own checks on the final layout
 FINAL_CHECKS := check_floorplan test_check_floorplan check_clock_tree check_clock_layers \
-  test_clock_checks own_checks test_own_checks
+  test_clock_checks own_checks test_own_checks views_readback
 
 .PHONY: signoff
 
-signoff: $(FLOW_DIR)/final.gds
+signoff: $(FLOW_DIR)/final.gds views
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	signoff run signoff/hmu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_OUT)/signoff.log || status=$$?; \

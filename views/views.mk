@@ -1,0 +1,100 @@
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEWS_WORK := $(VIEWS_DIR)/work
+VIEWS_DATABASE := $(FLOW_DIR)/10_final.odb
+
+VIEWS_ENV = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_DATABASE=$(VIEWS_DATABASE)
+
+# sign-off extracts the DEF once, in OpenROAD with the platform's rules, and
+# times SS, TT and FF on that one file; the router's own extraction reads
+# about 9% more wire capacitance, so the views take sign-off's
+OPENROAD ?= openroad
+SPEF_CORNERS := SS TT FF
+
+# the block is timed at two corners, each in a session of its own
+MODEL_CORNERS := slow fast
+corner_spef = $(VIEWS_DIR)/hmu_$(if $(filter slow,$(1)),SS,FF).spef
+
+VIEWS := hmu.gds hmu.v hmu_lvs.v $(foreach corner,$(SPEF_CORNERS),hmu_$(corner).spef) \
+  hmu_func.sdc hmu_shift.sdc hmu.lef $(foreach corner,$(MODEL_CORNERS),hmu_$(corner).lib)
+RELEASED_VIEWS := hmu.lef $(foreach corner,$(MODEL_CORNERS),hmu_$(corner).lib)
+
+.PHONY: views views_release views_readback views_pin_map
+
+views: $(addprefix $(VIEWS_DIR)/,$(VIEWS))
+
+# layout, with the macros as the empty cells that the merge leaves
+$(VIEWS_DIR)/hmu.gds: $(FLOW_DIR)/final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# netlists and abstract
+$(VIEWS_DIR)/hmu.v $(VIEWS_DIR)/hmu_lvs.v $(VIEWS_DIR)/hmu.lef &: views/write_views.tcl views/stamp.py \
+  $(FLOW_SETTINGS) $(VIEWS_DATABASE)
+	mkdir -p $(VIEWS_WORK)
+	$(VIEWS_ENV) $(PNR) -threads $(THREADS) -exit views/write_views.tcl 2>&1 | tee $(VIEWS_WORK)/write_views.log
+	python3 views/stamp.py --lef $(VIEWS_WORK)/hmu.lef --out $(VIEWS_DIR)/hmu.lef
+
+# parasitics
+$(VIEWS_WORK)/extracted.spef: views/extract.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/final.def
+	mkdir -p $(VIEWS_WORK)
+	$(FLOW_ENV) VIEWS_DEF=$(FLOW_DIR)/final.def VIEWS_SPEF=$@ \
+	  $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit views/extract.tcl 2>&1 | tee $(VIEWS_WORK)/extract.log
+
+# the extractor writes the time of day into the header
+$(VIEWS_DIR)/hmu_%.spef: $(VIEWS_WORK)/extracted.spef
+	sed '1,20s/^\*DATE .*/*DATE ""/' $< > $@
+
+# clock arrivals and port slacks under the working constraints
+$(VIEWS_WORK)/block_%.txt: views/time_block.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(VIEWS_DATABASE) \
+  $(call corner_spef,slow) $(call corner_spef,fast)
+	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_SPEF=$(call corner_spef,$*) VIEWS_REPORT=$@ \
+	  $(PNR) -threads $(THREADS) -exit views/time_block.tcl 2>&1 | tee $(VIEWS_WORK)/block_$*.log
+
+# constraints at the top, with the budgets as numbers
+$(VIEWS_DIR)/hmu_%.sdc: views/hmu_%.sdc.in views/fill_sdc.py $(VIEWS_WORK)/block_slow.txt $(VIEWS_WORK)/block_fast.txt
+	python3 views/fill_sdc.py --template $< --slow $(VIEWS_WORK)/block_slow.txt \
+	  --fast $(VIEWS_WORK)/block_fast.txt --out $@
+
+# timing models, from the functional constraints without their driving
+# cells, which would otherwise add the clock port's driver to every arc
+$(VIEWS_WORK)/model.sdc: $(FLOW_SDC)
+	mkdir -p $(VIEWS_WORK)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(VIEWS_DIR)/hmu_%.lib: views/write_model.tcl views/stamp.py $(FLOW_SETTINGS) $(VIEWS_WORK)/model.sdc \
+  $(VIEWS_DATABASE) $(VIEWS_DIR)/hmu.lef $(call corner_spef,slow) $(call corner_spef,fast)
+	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_SPEF=$(call corner_spef,$*) VIEWS_SDC=$(VIEWS_WORK)/model.sdc \
+	  VIEWS_MODEL=$(VIEWS_WORK)/hmu_$*.lib \
+	  $(PNR) -threads $(THREADS) -exit views/write_model.tcl 2>&1 | tee $(VIEWS_WORK)/model_$*.log
+	python3 views/stamp.py --liberty $(VIEWS_WORK)/hmu_$*.lib --outline $(VIEWS_DIR)/hmu.lef --out $@
+
+# the released views are the built ones, copied for a commit
+views_release: $(addprefix $(VIEWS_DIR)/,$(RELEASED_VIEWS))
+	cp $^ views/
+
+# each view read once: the abstract in the router, each model in the router
+# and in OpenSTA, and each model timed in place of the block with the
+# budgets of the functional constraints
+views_readback: views
+	$(VIEWS_ENV) VIEWS_LEF=$(VIEWS_DIR)/hmu.lef \
+	  $(PNR) -threads $(THREADS) -exit views/readback_lef.tcl 2>&1 | tee $(VIEWS_WORK)/readback_lef.log
+	python3 views/wrapper.py --netlist $(VIEWS_DIR)/hmu.v --sdc $(VIEWS_DIR)/hmu_func.sdc \
+	  --out $(VIEWS_WORK)/wrapper
+	for corner in $(MODEL_CORNERS); do \
+	  lib=$(VIEWS_DIR)/hmu_$$corner.lib; \
+	  log=$(VIEWS_WORK)/arcs_$$corner.router.log; \
+	  VIEWS_LIBERTY=$$lib VIEWS_ARCS=$(VIEWS_WORK)/arcs_$$corner.router \
+	    $(PNR) -threads $(THREADS) -exit views/list_arcs.tcl > $$log 2>&1 || { tail -3 $$log; exit 1; }; \
+	  log=$(VIEWS_WORK)/arcs_$$corner.timer.log; \
+	  VIEWS_LIBERTY=$$lib VIEWS_ARCS=$(VIEWS_WORK)/arcs_$$corner.timer \
+	    sta -no_splash -no_init -exit views/list_arcs.tcl > $$log 2>&1 || { tail -3 $$log; exit 1; }; \
+	  log=$(VIEWS_WORK)/readback_$$corner.log; \
+	  $(VIEWS_ENV) VIEWS_CORNER=$$corner VIEWS_LIBERTY=$$lib VIEWS_WRAPPER=$(VIEWS_WORK)/wrapper \
+	    VIEWS_REPORT=$(VIEWS_WORK)/model_$$corner.txt \
+	    $(PNR) -threads $(THREADS) -exit views/readback_model.tcl > $$log 2>&1 || { tail -3 $$log; exit 1; }; \
+	done
+	python3 views/port_table.py --work $(VIEWS_WORK) --views $(VIEWS_DIR) | tee $(VIEWS_DIR)/port_table.txt
+
+# pin map of the released abstract, for the integration notes
+views_pin_map:
+	python3 views/pin_map.py views/hmu.lef
