@@ -61,6 +61,15 @@ scheme = "reset"
 from = ["rst_core_n", "rst_fabric_n"]
 reason = "reset pins, each synchronized in its own domain"
 
+# released hand-off views, compared with the ones rebuilt from the layout
+[[rebuilt]]
+committed = "views/hmu.lef"
+built = "build/views/hmu.lef"
+
+[[rebuilt]]
+committed = "views/hmu_*.lib"
+built = "build/views/hmu_*.lib"
+
 # reserved bits of both record slots
 [[allow]]
 what = "unread_input"
