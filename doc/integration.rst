@@ -5,6 +5,97 @@ The HMU is one hardened block with eight SRAM macros inside. The controller
 top places it as a macro, feeds it the core clock at the southwest corner
 from the controller's spine, and joins its supply at the M9 pins.
 
+Measured figures in this document come from the layout of release 1.0,
+the run named in the README, and from the sign-off of that layout, whose
+figures are recorded in the run record Placed cells by class. Each table
+names the corner and the source.
+
+Outline and pins
+----------------
+
+The block is 189.594 um wide and 152.28 um high, with its origin at the
+lower left corner.
+
+Signal pins are 0.024 um wide and reach 0.084 um into the block. Pins on
+the west edge are on M4, pins on the north and south edges on M5, and the
+east edge has none. Positions are pin centres measured from the block's
+origin. Bits of one bus that lie more than 10 um apart form separate rows.
+The table is generated from the released abstract by ``views/pin_map.py``
+(``make views_pin_map``).
+
+===============================  =====  =====  ======================
+pins                             edge   layer  position, um
+===============================  =====  =====  ======================
+rec_data[40-59, 110-123]         west   M4     y = 0.780 to 3.948
+rec_data[0-39, 60-103, 124-127]  west   M4     y = 56.172 to 86.604
+clk_fabric                       west   M4     y = 78.636
+rec_ready                        west   M4     y = 79.692
+rec_valid                        west   M4     y = 79.980
+rec_data[104-109]                west   M4     y = 151.020 to 151.500
+desc_data[0-63]                  north  M5     x = 64.716 to 96.396
+desc_valid                       north  M5     x = 80.844
+desc_ready                       north  M5     x = 81.612
+rst_fabric_n                     south  M5     x = 17.004
+clk_core                         south  M5     x = 18.060
+rst_core_n                       south  M5     x = 18.156
+scan_in[0-3, 10-15]              south  M5     x = 41.004 to 41.868
+scan_en                          south  M5     x = 57.516
+scan_out[0-15]                   south  M5     x = 65.580 to 67.788
+scan_in[4-9]                     south  M5     x = 167.628 to 168.684
+===============================  =====  =====  ======================
+
+The reserved record bits (59:40 of each slot, bits 40-59 and 104-123 of
+``rec_data``) are not read, and were placed at the two ends of the west
+edge. They may be tied or left to the top's own use. The bits within a bus
+are not in order along the edge.
+
+The abstract blocks M1 to M9 over the whole outline, apart from the pins,
+so no wire of the top may cross the block below the Pad layer.
+
+Power
+-----
+
+The supply enters on the M9 straps, which are the block's supply pins. Each
+strap is 1.6 um wide and runs the full height of the block.
+
+======  =======  ===============================================
+net     straps   left edges of the straps, um from the origin
+======  =======  ===============================================
+VDD     11       8.61, then every 16.2 up to 170.61
+VSS     12       5.41, then every 16.2 up to 183.61
+======  =======  ===============================================
+
+The top's M9 straps over the block must lie on these straps, at the same
+positions and at the block's 16.2 um pitch, or reach them from the Pad
+layer through V9. Below M9 the block carries its own grid, which the top
+does not see:
+
+=======  ===========  ==========  ==========  =====================
+layer    width, um    pitch, um   direction   use
+=======  ===========  ==========  ==========  =====================
+M1, M2   0.018        0.27        horizontal  cell rails
+M5       0.12         5.4         vertical    core and macro straps
+M6       0.288        5.4         horizontal  core straps
+M7       0.544        10.8        vertical    core straps
+M8       1.6          16.2        horizontal  core straps
+M9       1.6          16.2        vertical    supply pins
+=======  ===========  ==========  ==========  =====================
+
+The specification's limit on static IR drop is 2% per rail, for the top's
+grid and the block together. Sign-off of release 1.0 measured the block's own
+static drop from ideal sources at its M9 pin shapes:
+
+=====  ===============  ===========================================
+rail   block's drop     left to the top's grid up to the M9 pins
+=====  ===============  ===========================================
+VDD    0.95% (6.66 mV)  1.05%
+VSS    0.92% (6.42 mV)  1.08%
+=====  ===============  ===========================================
+
+The drop is taken at the typical corner's 0.7 V, with each macro at its
+stated 3 mW when enabled, so it is an estimate. The worst point is at the
+link macro of column 3, near the east edge.
+
 Clocks
 ------
 
@@ -18,43 +109,125 @@ shift           10 ns     both clock pins during scan shift
 
 The two functional clocks are asynchronous. Every path between them crosses
 through the record FIFO's Gray pointers or a two-flop synchronizer, so the
-top needs no constraint between them beyond the block's own bounds. The
-block's clock insertion delay on ``clk_core`` is at most 350 ps, and the top
-balances its own flops against it.
+top needs no constraint between them beyond the block's own bounds.
+
+``clk_core`` enters on the south edge at x = 18.060 um, next to the reset
+pins, and ``clk_fabric`` on the west edge at y = 78.636 um, beside the record
+pins. The specification limits the insertion delay on ``clk_core`` to 350 ps
+and the skew to 80 ps. The top balances the registers that exchange data
+with the block against the block's mean arrival, because the port budgets
+count from it. The arrivals below are the mean over the block's registers
+from the clock pin, with the derates and with a BUFx4_ASAP7_75t_R driving
+the pin, as sign-off of release 1.0 measured them:
+
+==============  =========  =========  =========
+clock           SS         TT         FF
+==============  =========  =========  =========
+``clk_core``    298.3 ps   230.2 ps   191.8 ps
+``clk_fabric``  124.8 ps   92.7 ps    75.4 ps
+==============  =========  =========  =========
+
+Sign-off measured 19.1 ps of skew among the registers, and the project's
+clock tree check 347.9 ps of insertion at the slowest ``clk_core`` sink
+with the late derate (both at SS, release 1.0). The eight macros are
+clocked about 35 ps ahead of the registers on purpose, which takes part of
+their 50 ps input hold time off the data paths; from the earliest macro to
+the latest register the spread is 73.4 ps. The timing models give the top's
+clock tree builder the block's clock tree paths without the derates
+(rising, 20 ps at the pin, release 1.0):
+
+==============  ==================  ==================
+clock           SS, min to max      FF, min to max
+==============  ==================  ==================
+``clk_core``    237.5 to 312.2 ps   159.3 to 206.8 ps
+``clk_fabric``  109.7 to 126.0 ps   69.2 to 79.7 ps
+==============  ==================  ==================
+
+Port timing
+-----------
+
+=============================  ==========  ======================  =======
+ports                          clock       budget at the top       delay
+=============================  ==========  ======================  =======
+``rec_valid``, ``rec_data``    clk_fabric  input delay             400 ps
+``rec_ready``                  clk_fabric  output delay            400 ps
+``desc_ready``                 clk_core    input delay             560 ps
+``desc_valid``, ``desc_data``  clk_core    output delay            560 ps
+``scan_*``                     shift       input and output delay  3 ns
+=============================  ==========  ======================  =======
+
+Each budget counts from the clock's mean arrival at the block's registers,
+and the minimum budget at every port is 0 ps. The top drives each input with
+the strength of a BUFx4_ASAP7_75t_R and loads each output with at most 5 fF.
+Descriptors leave from registers, and ``rec_ready`` is registered. The
+descriptor DMA sits across the controller, which the 560 ps output budget
+allows for.
+
+The slacks below are what the block leaves at each port within these
+budgets, timed by the router on the routed database with the sign-off
+extraction (``make views_readback``, release 1.0), worst of each group.
+Hold is shown at FF, where it is least. The last two columns time the
+timing model in place of the block with the same budgets; at the outputs
+the model reads less, because it lacks the common-path credit between the
+launching register and the register that the budgets count from, and
+because the top derates the whole clock-to-output arc as a cell. The model
+is what the top sees, so its figures are the ones to keep.
+
+=============================  ==========  ========  ==========  ========
+ports                          setup, SS   hold, FF  setup, SS   hold, FF
+                               block       block     model       model
+=============================  ==========  ========  ==========  ========
+``rec_data``                   305.7 ps    18.6 ps   306.0 ps    18.4 ps
+``rec_valid``                  194.9 ps    20.5 ps   195.2 ps    20.2 ps
+``rec_ready``                  365.8 ps    39.6 ps   349.4 ps    31.0 ps
+``desc_ready``                 39.5 ps     30.9 ps   39.7 ps     30.7 ps
+``desc_valid``                 353.3 ps    55.0 ps   331.0 ps    24.7 ps
+``desc_data``                  338.2 ps    43.1 ps   316.3 ps    12.7 ps
+``scan_out``, core             291.0 ps    none      287.1 ps    none
+``scan_out``, fabric           552.3 ps    none      550.9 ps    none
+=============================  ==========  ========  ==========  ========
+
+The sign-off timer, with the working constraints, reads the block's worst
+setup slack as 45.1 ps at SS and its worst hold slack as 12.4 ps at FF.
+Flat timing at the top can take 4 to 6 ps of hold inside a block, so
+``desc_data`` through the model and the record inputs leave the least room.
+In functional mode the scan ports are bounded to 1 ns and have no hold
+check.
 
 Resets
 ------
 
 ``rst_core_n`` and ``rst_fabric_n`` are asynchronous and active low. Each
 must be held low for at least 20 ns while both clocks run, and both must be
-asserted together at power-up. A core reset clears the tables in 256 core
-cycles after it ends, and STATUS.READY then reads 1. A fabric reset alone
-leaves the tables intact.
+asserted together at power-up.
 
-Port timing
------------
+================================================  ========================
+step                                              time
+================================================  ========================
+core reset reaches the core logic                 6 core and 3 fabric
+                                                  edges, 10.5 ns (about
+                                                  14 ns if every
+                                                  synchronizer takes an
+                                                  extra cycle)
+fabric reset drops ``rec_ready``                  3 fabric edges
+fabric reset stops the core side popping          2 core edges later,
+                                                  5.5 ns in all
+core logic leaves reset after the pin rises       within 3 core edges
+memories cleared, STATUS.READY set                256 core cycles later
+``rec_ready`` rises                               about 6 core and 6
+                                                  fabric edges after the
+                                                  later of the two pins
+================================================  ========================
 
-==========================  ==========  ======================  ============
-ports                       clock       budget at the top        delay
-==========================  ==========  ======================  ============
-``rec_valid``, ``rec_data`` clk_fabric  input delay              400 ps
-``rec_ready``               clk_fabric  output delay             400 ps
-``desc_ready``              clk_core    input delay              560 ps
-``desc_valid``, ``desc_data`` clk_core  output delay             560 ps
-``scan_*``                  shift       input and output delay   3 ns
-==========================  ==========  ======================  ============
+A core reset clears the tables, the queues, the registers, the candidate
+lists and the descriptor output, and empties the record FIFO. A fabric
+reset alone discards the beats in the FIFO and leaves the tables intact.
+``desc_valid`` is low from a core reset until READY is set.
 
-Descriptors leave from registers, and ``rec_ready`` is registered. The
-descriptor DMA sits across the controller, which the 560 ps output budget
-allows for.
-
-Power
------
-
-The supply enters on the M9 mesh. The block's own static IR drop is held to
-2% of the supply per rail from its M9 pins, with each macro at 3 mW when
-enabled. The controller's grid above those pins adds its own drop, so the
-controller must budget its grid so that the sum stays within its own limit.
+Each reset pin goes straight to a two-flop synchronizer. The block bounds
+the wire from each pin to its synchronizer to 1 ns and has no hold check on
+it, so the top needs no timing on the reset nets beyond their own slew. The
+timing models have no arc at the reset pins.
 
 Scan
 ----
@@ -63,13 +236,129 @@ Scan is full and muxed-D, in 16 chains: 12 in the core clock domain
 (``scan_in[11:0]`` to ``scan_out[11:0]``) and 4 in the fabric domain
 (``scan_in[15:12]`` to ``scan_out[15:12]``). Each chain stays within one
 domain, so no lockup latch is needed. The scan flops have only an inverted
-output, so each chain inverts along its length. ``scan_en`` must be 0 in
-functional mode. The memories are disabled while ``scan_en`` is 1.
+output, so each chain inverts along its length. The chain lengths of
+release 1.0 are:
+
+==========================  ===========  ======
+chains                      domain       flops
+==========================  ===========  ======
+0, 1, 2, 4, 5, 7, 8, 10     clk_core     776
+3, 6, 9, 11                 clk_core     777
+12, 13, 14                  clk_fabric   182
+15                          clk_fabric   183
+==========================  ===========  ======
+
+The 16 chains hold all 10,045 registers, so a full load takes 777 shift
+cycles.
+
+``scan_en`` is 1 while the chains shift and must be 0 in functional mode. It
+selects the scan input of every flop, holds the clock gates open through
+their test inputs and holds the memories disabled, so that shift leaves
+their contents intact. It drives a tree of 389 BUFx16f buffers, one leaf
+for every 30 enable pins, and the slow model asks for 822.3 ps of setup and
+the fast model for 76.5 ps of hold against ``clk_core`` (release 1.0).
+``scan_en`` must therefore change only under the 10 ns shift clock, and
+never within a functional cycle.
 
 Hand-off views
 --------------
 
-The hand-off holds the GDS, the final netlist, the constraints of both
-modes with the derates and limits, an abstract (LEF) and a timing model
-(Liberty) for each corner. The timing views are written one corner per
-session, from constraints without the driving-cell lines.
+``make views`` writes the views from the routed database into
+``build/views``. The abstract and the two timing models are also committed
+as released views under ``views/``, copied there by ``make views_release``,
+and sign-off checks that a rebuild from the same layout gives the same
+files. ``make views_readback`` reads each view back, and fails if one cannot
+be read or lacks a section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - corner
+     - rests on
+   * - ``hmu.gds``
+     - layout with the kit's cell layouts
+     - none
+     - the routed DEF
+   * - ``hmu.v``
+     - final netlist, scan stitched, without supplies, fill or taps
+     - none
+     - the routed database
+   * - ``hmu_lvs.v``
+     - netlist for LVS at the top, with supplies and every fill and tap cell
+     - none
+     - the routed database
+   * - ``hmu_SS.spef``, ``hmu_TT.spef``, ``hmu_FF.spef``
+     - parasitics of every signal net
+     - SS, TT, FF
+     - the platform's extraction rules, one set for all three corners
+   * - ``hmu_func.sdc``, ``hmu_shift.sdc``
+     - constraints of each mode in standard commands
+     - setup at SS, hold at FF
+     - the working constraints and the clock arrivals
+   * - ``hmu.lef``
+     - abstract
+     - none
+     - the routed database
+   * - ``hmu_slow.lib``
+     - timing model
+     - SS, 0.63 V, 100 C, with the end-of-life derates
+     - the SS cell libraries and the macros' typical view
+   * - ``hmu_fast.lib``
+     - timing model, for hold
+     - FF, 0.77 V, 0 C, with the same derates
+     - the FF cell libraries and the macros' typical view
+
+The GDS holds the eight SRAM macros as the empty cells ``fakeram_256x128``
+and ``fakeram_256x64``. The kit has no layout for them, so they stay as
+abstracts, and their layout must be merged in at the top.
+
+The parasitics are extracted from the routed DEF by OpenROAD with the
+platform's rules, as sign-off extracts them, and are identical to the
+parasitics that sign-off timed. The rules have one model, so the file is
+the same at all three corners.
+
+The constraints hold the clocks, the uncertainties, the functional case
+value of ``scan_en``, the derates (cells 1.11 and 0.89, wires 1.05 and 0.95,
+macros 1.16 and 0.84), the 80 ps data and 50 ps clock transition limits, the
+drivers and loads, the port budgets, and the bounds on the crossings and
+reset pins, each with its reason. They name the block's ports and cells, so
+at the top they apply to the block's instance. The port budgets are numbers:
+each is the budget plus or minus the arrival at the register that the
+working constraints count from, taken late or early as the check needs. The
+maximum figures use the arrival at SS and the minimum figures the arrival
+at FF, so a hold check at SS with these files reads the fast arrival and
+is pessimistic by the difference: on an earlier layout the record inputs
+then missed hold at SS by up to 13.5 ps in functional mode and ``scan_in``
+by up to 32.5 ps in shift mode, which are no real misses. The top should
+judge hold at FF with these files, or time hold at SS with the slow
+arrivals of the clock table above. This check was not repeated on the
+layout of release 1.0.
+
+The timing models are written one corner to a session, from the functional
+constraints without their driving-cell lines, so that no driver delay is
+counted into the arcs. They hold setup and hold at the inputs, clock to
+output at the outputs (early and late), the clock tree paths, the minimum
+period and pulse width of each clock, and every pin's capacitance. Three
+points differ from the block's functional constraints:
+
+* ``scan_en`` is left free, so that its arcs are in the models.
+* The reset pins have no arcs, because a model cannot carry the bound that
+  ends at their synchronizers.
+* The crossing bounds lie inside the block, so only the constraints carry
+  them.
+
+The setup and hold figures already hold the block's derates. The clock to
+output arcs and the clock tree paths do not, and take the top's cell delay
+derates like any cell, so the top must derate the block's cell by 1.11 and
+0.89 as it does its own cells, and must not derate its checks. The model's
+area is the block's outline. Figures of paths through the macros rest on the
+macros' typical-only views and are estimates, at both corners.
+
+Timed in place of the block with the budgets of the hand-off constraints,
+the models reproduce the block's own slacks at the inputs within 0.3 ps.
+At the outputs they read 1 to 30 ps less, for the reasons given under port
+timing. The least is the hold slack of ``desc_data`` at FF, 12.7 ps through
+the model against 43.1 ps in the block, both timed by the router
+(release 1.0).

@@ -11,23 +11,23 @@ the reference for the testbench and the reference model.
 Ports
 -----
 
-===============  =====  ===========  ==============================================
-port             dir    clock        function
-===============  =====  ===========  ==============================================
-``clk_core``     in                  core clock, 1.25 ns
-``clk_fabric``   in                  fabric clock, 1.0 ns, asynchronous to core
-``rst_core_n``   in     async        core reset, active low
-``rst_fabric_n`` in     async        fabric reset, active low
-``rec_valid``    in     clk_fabric   record beat valid
-``rec_ready``    out    clk_fabric   record beat accepted when both are high
-``rec_data``     in     clk_fabric   128 bits, slot 0 in [63:0], slot 1 in [127:64]
-``desc_valid``   out    clk_core     descriptor valid
-``desc_ready``   in     clk_core     descriptor taken when both are high
-``desc_data``    out    clk_core     64-bit descriptor
-``scan_en``      in     both         scan shift enable, 0 in functional mode
-``scan_in``      in     both         16 scan chain inputs
-``scan_out``     out    both         16 scan chain outputs
-===============  =====  ===========  ==============================================
+================  =====  ===========  ==============================================
+port              dir    clock        function
+================  =====  ===========  ==============================================
+``clk_core``      in                  core clock, 1.25 ns
+``clk_fabric``    in                  fabric clock, 1.0 ns, asynchronous to core
+``rst_core_n``    in     async        core reset, active low
+``rst_fabric_n``  in     async        fabric reset, active low
+``rec_valid``     in     clk_fabric   record beat valid
+``rec_ready``     out    clk_fabric   record beat accepted when both are high
+``rec_data``      in     clk_fabric   128 bits, slot 0 in [63:0], slot 1 in [127:64]
+``desc_valid``    out    clk_core     descriptor valid
+``desc_ready``    in     clk_core     descriptor taken when both are high
+``desc_data``     out    clk_core     64-bit descriptor
+``scan_en``       in     both         scan shift enable, 0 in functional mode
+``scan_in``       in     both         16 scan chain inputs
+``scan_out``      out    both         16 scan chain outputs
+================  =====  ===========  ==============================================
 
 Both streams follow the usual valid/ready rules. A beat or descriptor
 transfers on a rising edge at which valid and ready are both high. Once

@@ -32,24 +32,24 @@ least 990.
 Units
 -----
 
-=================  ===========================================================================
-module             job
-=================  ===========================================================================
-``hmu``            top level, memories and wiring
-``hmu_ingress``    record FIFO, reset handshake, beat unpacking, register slots
-``hmu_async_fifo`` 8-beat asynchronous FIFO with Gray pointers
-``hmu_table``      hash, bank issue, read capture, tag compare, forwarding, update, write queues
-``hmu_link``       relink request FIFO, relink sequencer, heads and tails, splice
-``hmu_epoch``      epoch counter, sweep schedule, walk window
-``hmu_select``     list walks, the two candidate lists, descriptor build
-``hmu_egress``     descriptor stream arbitration and output register
-``hmu_regs``       registers, counters and debug reads
-``hmu_table_ram``  wrapper of one 256x128 table macro
-``hmu_link_ram``   wrapper of one 256x64 link macro
-``hmu_clock_gate`` wrapper of the kit's integrated clock gate
-``hmu_sync``       two-flop synchronizer
-``hmu_reset_sync`` reset synchronizer
-=================  ===========================================================================
+==================  ===========================================================================
+module              job
+==================  ===========================================================================
+``hmu``             top level, memories and wiring
+``hmu_ingress``     record FIFO, reset handshake, beat unpacking, register slots
+``hmu_async_fifo``  8-beat asynchronous FIFO with Gray pointers
+``hmu_table``       hash, bank issue, read capture, tag compare, forwarding, update, write queues
+``hmu_link``        relink request FIFO, relink sequencer, heads and tails, splice
+``hmu_epoch``       epoch counter, sweep schedule, walk window
+``hmu_select``      list walks, the two candidate lists, descriptor build
+``hmu_egress``      descriptor stream arbitration and output register
+``hmu_regs``        registers, counters and debug reads
+``hmu_table_ram``   wrapper of one 256x128 table macro
+``hmu_link_ram``    wrapper of one 256x64 link macro
+``hmu_clock_gate``  wrapper of the kit's integrated clock gate
+``hmu_sync``        two-flop synchronizer
+``hmu_reset_sync``  reset synchronizer
+==================  ===========================================================================
 
 Memories
 --------
@@ -153,15 +153,15 @@ victim on a miss is chosen from the forwarded word, after halving.
 After the update the unit compares the queue that the count calls for with
 the queue field and offers at most one relink request per way:
 
-======================================  ====================================
-state of the way                        request
-======================================  ====================================
-parked and linked                       unlink from the queue field
-parked and not linked                   none
-not parked, not linked                  append to the count's queue
-not parked, linked, queue field differs move from the field to the count's queue
-not parked, linked, queue field equal   none
-======================================  ====================================
+=======================================  ========================================
+state of the way                         request
+=======================================  ========================================
+parked and linked                        unlink from the queue field
+parked and not linked                    none
+not parked, not linked                   append to the count's queue
+not parked, linked, queue field differs  move from the field to the count's queue
+not parked, linked, queue field equal    none
+=======================================  ========================================
 
 A fill into an invalid way appends to queue 0. A victim already in queue 0
 keeps its place, so its fill needs no request. A victim in a higher queue
@@ -265,20 +265,43 @@ each epoch sends at most ``CANDIDATES`` descriptors of each kind.
 size of about 50,000 placed cells. Synthesis of the whole design, with the
 8-entry write queues, gave:
 
-==========  ==================  ===========================
-CANDIDATES  synthesized cells   placed cells, estimated
-==========  ==================  ===========================
-16          35,435              about 57,800
-24          38,094              about 62,100
-32          40,619              about 66,200
-==========  ==================  ===========================
+==========  ==================  ===============================
+CANDIDATES  synthesized cells   placed cells, at 1.40 to one
+==========  ==================  ===============================
+16          35,435              about 49,600 (50,441 measured)
+24          38,094              about 53,300
+32          40,619              about 56,900
+==========  ==================  ===============================
 
-Each entry of the two lists costs about 160 synthesized cells. The first
-placement turned 32,989 synthesized cells into 53,964 placed cells, 1.63 to
-one, most of the difference being buffers and inverters from the repair of
-slew, load and fanout, and the estimates use that ratio. Even the smallest
-setting lies above 50,000, so ``CANDIDATES`` is 16, which still lets 16
-promotions and 16 demotions leave every 5.1 us.
+Each entry of the two lists costs about 160 synthesized cells. The table
+comes from a trial synthesis of an earlier RTL. The final layout turns the 36,034 synthesized cells at ``CANDIDATES`` 16 into 50,441
+placed cells, 1.40 to one:
+
+=====================================  =======  ==========================
+class                                  cells    cause
+=====================================  =======  ==========================
+synthesized logic                      25,793   the RTL, as synthesized and
+                                                resized
+flops                                  10,045   the RTL's registers, as scan
+                                                flops
+clock gates                            82       the RTL's gates
+repair of slew, load and fanout        9,668    high-fanout nets and weak
+                                                drivers under the 80 ps
+                                                limit
+timing repair                          98       setup repair
+hold buffers                           3,165    macro input hold time, scan
+                                                paths, port budgets
+scan enable tree                       525      10,127 enable pins
+clock tree                             969      trunk, taps and leaf trees
+port buffers                           96       inputs that met logic
+=====================================  =======  ==========================
+
+Taps, row end caps, fill and the macros are not counted. Lists of 24 or
+32 entries would add about 2,700 or 5,200 synthesized cells and, at the
+same ratio, some 3,700 or 7,300 placed cells, so ``CANDIDATES`` stays 16,
+the smallest setting, and the block lands at about 50,000 placed cells as
+planned. It still lets 16 promotions and 16 demotions leave every 5.1 us.
+The classes are counted from the final database by ``make cell_classes``.
 
 Ingress and resets
 ------------------
@@ -392,8 +415,18 @@ repeaters. Clock gates whose groups would arrive late get their own early
 tap. Each tap is levelled by delay buffers to the latest, and the tree
 builder makes only the leaf nets below the taps, gated groups first, so
 that the free branches balance against them. The macros' clock pins are
-taken off the tree before it is built and hung back on through a buffer
-each. The routed tree gives 295 to 327 ps of insertion and 32 ps of skew.
+taken off the tree before it is built. Each then hangs on its region's tap
+net through a buffer of its own, halfway to its pin and outside the
+balanced trees, with delay buffers ahead of it until it is clocked 35 ps
+ahead of the registers' mean arrival at the slow corner. The macros'
+inputs have a hold time of 50 ps in their typical view, on top of the
+derates of two separate branches, and the lead takes part of it off the
+data paths: clocked with their registers, the macros took 2,707 hold
+buffers on their inputs, and 1,248 with the lead. The address paths pay
+the same 35 ps of setup. The routed tree gives 274.5 to 347.9 ps of
+insertion at the slow corner with the late derate, 73.4 ps of skew from the
+earliest macro to the latest register, and 47.7 ps of clock slew at most
+(own clock tree check on the layout of release 1.0).
 The fabric clock enters on the west edge beside the record pins and serves
 only the FIFO write side, through one tap and a plain tree.
 

@@ -336,7 +336,7 @@ if {[dict exists $members "hold buffers"]} {
     if {[dict exists $worst $end]} {
       dict incr scenes [lindex [dict get $worst $end] 0]
     } else {
-      dict incr scenes untimed
+      dict incr scenes "none: an input of a gate, whose paths end further on"
     }
   }
   puts $out "\nends fed by hold buffers, by the scene with the least hold slack"
