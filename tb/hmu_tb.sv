@@ -228,9 +228,9 @@ module hmu_tb;
         end
         void'(beats.pop_front());
       end
-      if (fabric_fall_time > 0 && !rst_fabric_n && later_than(fabric_fall(), FABRIC_READY_FALL) && rec_ready !== 1'b0)
+      if (!outputs_unknown && fabric_fall_time > 0 && !rst_fabric_n && later_than(fabric_fall(), FABRIC_READY_FALL) && rec_ready !== 1'b0)
         fail("rec_ready not low while the fabric side is in reset");
-      if (core_ready_low() && rec_ready !== 1'b0)
+      if (!outputs_unknown && core_ready_low() && rec_ready !== 1'b0)
         fail($sformatf("rec_ready high %0.3f ns after rst_core_n %s", $realtime - (rst_core_n ? core_rise() : core_fall()),
                        rst_core_n ? "rose" : "fell"));
       if (measuring) begin
@@ -1930,6 +1930,10 @@ module hmu_tb;
     end
     scan_en = 0;
     scan_in = '0;
+
+    // in the netlist the flops shift while scan_en is 1, so the resets take
+    // hold only once it has fallen; the ports stay undefined until then
+    repeat (8) @(negedge clk_fabric);
     power_up();
 
     set_ctrl(1, 1);
