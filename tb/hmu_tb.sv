@@ -191,6 +191,10 @@ module hmu_tb;
     return $realtime - since > limit + 0.0005;
   endfunction
 
+  // set from a rise of scan_en until the next core reset, while the
+  // descriptor port carries nothing defined
+  bit outputs_unknown = 0;
+
   // a pin change in the time step of a clock edge may be seen here before
   // its time is recorded, and then counts as happening now
   function automatic realtime core_fall();
@@ -320,10 +324,6 @@ module hmu_tb;
   longint last_promotion_cycle[bit [39:0]];
   longint last_demotion_cycle[bit [39:0]];
   int sent_since_sync[bit [39:0]];
-
-  // set from a rise of scan_en until the next core reset, while the
-  // descriptor port carries nothing defined
-  bit outputs_unknown = 0;
 
   initial begin
     forever begin
@@ -578,6 +578,12 @@ module hmu_tb;
     fetch_entries(one);
   endtask
 
+  // epoch as last read from the registers
+  int epoch_number;
+  int epoch_cycle;
+
+  int list_checks = 0;
+
   // list check on the dumped state alone
   int list_of_entry[ENTRIES];
 
@@ -650,7 +656,6 @@ module hmu_tb;
     if (!problem) list_checks++;
   endtask
 
-  int list_checks = 0;
   int exact_checks = 0;
   bit adopt_pending = 0;
 
@@ -691,8 +696,6 @@ module hmu_tb;
 
   // quiet point: hold, idle, dump, lists, model
 
-  int epoch_number;
-  int epoch_cycle;
   bit [31:0] last_status;
 
   task automatic quiesce();
