@@ -74,3 +74,25 @@ placement overflow before routing and the global-route overflow after it.
      - 0
      - 0
      - 9,194 cells, 27,413 core
+   * - :doc:`2026-12-23-cell-classes`
+     - 9e52b38 to 2bd3cfb, trials from d3b004d
+     - sign-off, record
+     - 50,441
+     - +45.1
+     - 0
+     - +192.7 (flow)
+     - +12.4
+     - 3 tracks
+     - 0
+     - 8,517 cells, 27,413 core
+   * - :doc:`2026-12-23-release`
+     - 1dc8661, clean clone, release bar
+     - sign-off
+     - 50,441
+     - +45.1
+     - 0
+     - +192.7 (flow)
+     - +12.4
+     - 3 tracks
+     - 0
+     - 8,517 cells, 27,413 core

@@ -16,13 +16,14 @@ enable buffers grey, macros light grey.
 
 ## Status
 
-This commit is the candidate for release 1.0. A sign-off run on its layout
-in the working checkout (the record of `runs/signoff.csv`) passed every
-check but the gate-level resets run, which the testbench change of this
-commit mends (24 of 24 gate-level items then passed), and every own check
-and each of its rejected cases passed. The release run is `make signoff
-SIGNOFF_FLAGS=--release` on a clean clone of this commit. The figures below
-come from the record run and the own checks on the same layout.
+**Release 1.0** is commit 1dc8661, tagged `v1.0`. `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of that commit rebuilt the block
+from synthesis to GDS and its hand-off views, and the sign-off command gave
+**SIGNOFF PASS** (31 checks passed, the recorded figures, the rebuilt views
+and the three planted faults included); every own check and each of its
+rejected cases passed (`runs/2026-12-23-release.rst`). The block is signed
+off at that commit, and the figures below come from that run. Commits after
+it change only the README and `runs/`.
 
 | target | limit | measured | source |
 |---|---|---|---|
