@@ -6,15 +6,21 @@ foreach lib_file $::env(SYNTH_LIBS) {
   read_liberty $lib_file
 }
 
-# only DFFHQN flops, which have a scan twin, and no inferred scan flops or
-# clock gates; the instantiated ICGx2 gates are kept as written
+# only DFFHQN flops, which have a scan twin, and no inferred scan flops;
+# of the clock gates only ICGx2_L, for the instantiated gates, which are
+# kept as written, and for the inferred ones below
 set_dont_use $::env(SYNTH_DONT_USE)
+unset_dont_use ICGx2_ASAP7_75t_L
 
 # registers pair by name with the RTL for the equivalence check and the
 # later scan swap
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# clock gates in front of registers of 8 bits or more that share an
+# enable, at most 24 behind one gate
+set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 8 -max_bits 24
 
 # leakier twins cost more, so SLVT goes only where LVT and RVT miss the clock
 set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
