@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] port_hold.tcl]
 
 define_corners slow fast
 foreach lib $liberty_files {
@@ -95,16 +96,23 @@ set split_ab [expr {($column1 + $column2) / 2}]
 set region_a_x0 [lindex $column_edges 1]
 set region_a_x1 [lindex $column_edges 2]
 
+# regions a and b, each some 70 um wide and as tall as the columns, are cut
+# in halves at the middle of the columns' height: their tap trees were five
+# buffers deep below the tap (180 ps), for wires of up to 110 um from it
+set split_y [expr {([[$block getCoreArea] yMin] + $band_y) / 2}]
+
 proc region_of {x y} {
-  global band_y column0 split_ab
+  global band_y column0 split_ab split_y
   if {$y >= $band_y} {
     return band
   } elseif {$x < $column0} {
     return west
-  } elseif {$x < $split_ab} {
-    return a
   }
-  return b
+  set half [expr {$y < $split_y ? "s" : "n"}]
+  if {$x < $split_ab} {
+    return a_$half
+  }
+  return b_$half
 }
 
 # x spans of the macro columns, with the back-to-back pair as one
@@ -123,6 +131,69 @@ foreach span [lsort -integer -index 0 -unique $spans] {
     lappend blocked $span
   }
 }
+
+# clock gate copies: a gate with more registers than gate_clone_size gets
+# copies on the same clock, enable and test enable, each taking a part of
+# the registers split by place, so that no gate needs a deep tree of its
+# own. Such a gate had to be clocked some 90 ps ahead of its registers, and
+# its enable, which has to arrive before the gate's clock, missed setup by
+# up to 330 ps after the tree was built; the repair then sized up some
+# 13,000 cells in the enable's logic.
+proc split_by_place {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set points [lmap iterm $iterms {
+    lassign [center [[$iterm getInst] getBBox]] x y
+    list $x $y $iterm
+  }]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide >= $tall ? 0 : 1}] $points]
+  # halves of whole parts, so that every part but one is full
+  set parts [expr {([llength $iterms] + $size - 1) / $size}]
+  set first [expr {($parts / 2) * $size}]
+  set low [lmap point [lrange $sorted 0 [expr {$first - 1}]] {lindex $point 2}]
+  set high [lmap point [lrange $sorted $first end] {lindex $point 2}]
+  return [concat [split_by_place $low $size] [split_by_place $high $size]]
+}
+
+set clones 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ne $clock_gate_cell} {
+    continue
+  }
+  set gclk [[$inst findITerm GCLK] getNet]
+  set parts [split_by_place [loads_of $gclk] $gate_clone_size]
+  set index 0
+  foreach part [lrange $parts 1 end] {
+    incr index
+    set clone [odb::dbInst_create $block $master "[$inst getName]_copy$index"]
+    # the test enable comes from the kept scan enable tree, which the
+    # copy joins as one more load
+    foreach pin {CLK ENA SE} {
+      set shared [[$inst findITerm $pin] getNet]
+      set kept [$shared isDoNotTouch]
+      $shared setDoNotTouch 0
+      [$clone findITerm $pin] connect $shared
+      $shared setDoNotTouch $kept
+    }
+    set net [odb::dbNet_create $block "[$gclk getName]_copy$index"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach iterm $part {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $clone setLocation {*}[$inst getLocation]
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+}
+puts "trunk: $clones clock gate copies"
 
 # clock gates next to the registers that they drive; a gate whose
 # registers center on a macro column goes beside the column on the nearer
@@ -328,9 +399,85 @@ foreach net $leaf_roots {
   }
 }
 puts "trunk: [llength $leaf_roots] taps, [llength $gated_nets] gated nets"
-clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers \
-  -root_buf [lindex $clock_buffers end] -max_skew $clock_max_skew -apply_ndr none \
-  -distance_between_buffers $clock_buffer_distance
+
+# a gate drives its registers directly where one of the gate sizes keeps
+# the slew at every register within gate_slew_aim, or else through one
+# buffer amid them; the tree builder put two buffers under gates of a dozen
+# registers, 50 ps of insertion where one buffer or none serves. Only the
+# other gated nets get a tree.
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [loads_of $net] {
+    set pin [get_pins -quiet [$iterm getName]]
+    if {$pin ne ""} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set tree_nets {}
+set direct 0
+set buffered 0
+foreach name $gated_nets {
+  set net [$block findNet $name]
+  set gate [[driver_of $net] getInst]
+  set original [[$gate getMaster] getName]
+  set chosen ""
+  foreach size $gate_sizes {
+    replace_cell [get_cells [$gate getName]] $size
+    if {[worst_load_slew $net] <= $gate_slew_aim} {
+      set chosen $size
+      break
+    }
+  }
+  if {$chosen ne ""} {
+    incr direct
+    continue
+  }
+  replace_cell [get_cells [$gate getName]] $original
+
+  # else one buffer amid the registers, the smallest that keeps the aim
+  set loads [loads_of $net]
+  set buffer [add_buffer clk_gate_$buffered [lindex $clock_buffers end] [centroid $loads]]
+  set below [odb::dbNet_create $block clk_gate_$buffered]
+  $below setSigType CLOCK
+  [$buffer findITerm Y] connect $below
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $below
+  }
+  [$buffer findITerm A] connect $net
+  set fits ""
+  foreach size [lreverse $clock_buffers] {
+    replace_cell [get_cells [$buffer getName]] $size
+    if {[worst_load_slew $below] > $gate_slew_aim || [worst_load_slew $net] > $gate_slew_aim} {
+      break
+    }
+    set fits $size
+  }
+  if {$fits ne ""} {
+    replace_cell [get_cells [$buffer getName]] $fits
+    incr buffered
+    continue
+  }
+  # neither serves: the tree builder takes the net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $below
+  lappend tree_nets $name
+}
+unset_propagated_clock [all_clocks]
+puts "trunk: $direct gates drive their registers directly, $buffered through one buffer, [llength $tree_nets] gated nets get a tree"
+if {[llength $tree_nets]} {
+  clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers \
+    -root_buf [lindex $clock_buffers end] -max_skew $clock_max_skew -apply_ndr none \
+    -distance_between_buffers $clock_buffer_distance
+}
 
 # a gate whose own tree is slow would hold back every register of its
 # region, so it moves to a second tap of the region, whose tree then only
@@ -373,9 +520,13 @@ foreach region [dict keys $taps] {
 }
 detailed_placement
 
+# the tap trees halve their clusters level by level, so larger clusters
+# at the registers take levels off: with the defaults, region a's tree was
+# five buffers deep below its tap, 180 ps
 clock_tree_synthesis -clk_nets [lmap net $leaf_roots {$net getName}] -buf_list $clock_buffers \
   -root_buf [lindex $clock_buffers end] -max_skew $clock_max_skew -apply_ndr none \
-  -distance_between_buffers $clock_buffer_distance
+  -distance_between_buffers $clock_buffer_distance \
+  -sink_clustering_size $tap_cluster_size -sink_clustering_max_diameter $tap_cluster_diameter
 
 # taps level: a tap whose registers are early gets buffers behind its
 # branch, placed beside it
@@ -393,7 +544,7 @@ dict for {name arrival} $branch_arrivals {
   while {$target - $arrival > $region_tolerance} {
     set branch [$block findInst clk_core_branch_${name}_buf]
     set old_net [[$branch findITerm Y] getNet]
-    set delay [add_buffer clk_core_delay_${name}_$count $trunk_cell [$branch getLocation]]
+    set delay [add_buffer clk_core_delay_${name}_$count $delay_cell [$branch getLocation]]
     [$branch findITerm Y] disconnect
     [$branch findITerm Y] connect [add_net clk_core_delay_${name}_$count $branch]
     [$delay findITerm A] connect [$block findNet clk_core_delay_${name}_$count]
@@ -446,9 +597,9 @@ for {set index 0} {$index < $count} {incr index} {
   set macro_pin [lindex [loads_of [[$buffer findITerm Y] getNet]] 0]
   set pin_name "[[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]"
   set delays 0
-  while {$macro_target - [get_property [get_pins $pin_name] arrival_max_rise] > $region_tolerance} {
+  while {$macro_target - [get_property [get_pins $pin_name] arrival_max_rise] > $macro_tolerance} {
     set tap_net [[$buffer findITerm A] getNet]
-    set delay [add_buffer clk_core_macro_delay_${index}_$delays $trunk_cell [$buffer getLocation]]
+    set delay [add_buffer clk_core_macro_delay_${index}_$delays $delay_cell [$buffer getLocation]]
     [$buffer findITerm A] disconnect
     [$delay findITerm A] connect $tap_net
     [$buffer findITerm A] connect [add_net clk_core_macro_delay_${index}_$delays $delay]
@@ -518,9 +669,13 @@ report_worst_slack -max
 report_worst_slack -min
 
 # timing repair, with the gates' enables first, since the gates moved
+set_max_transition $early_slew_limit [current_design]
 repair_design
+set_max_transition $data_slew_limit [current_design]
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+widen_port_hold {""}
+hold_repair $hold_margin
+restore_port_hold {""}
 detailed_placement
 check_placement -verbose
 global_connect

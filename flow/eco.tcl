@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] port_hold.tcl]
+source [file join [file dirname [info script]] recover_vt.tcl]
 source [file join [file dirname [info script]] scan_enable.tcl]
 
 define_corners slow fast
@@ -26,13 +28,28 @@ puts [exec cat $reports/eco_before.txt]
 if {![info exists ::env(ECO_HOOK)] || $::env(ECO_HOOK) eq ""} {
   error "the routed repair needs ECO_HOOK, a script that repairs and routes the routed design"
 }
+widen_port_hold {func shift}
 source $::env(ECO_HOOK)
+restore_port_hold {func shift}
+
+# the routed design extracted once and read into every scene, as the
+# finish stage does, so that the threshold moves and the reports below see
+# the routed wires at both corners; a move keeps the cell's footprint and
+# pins, so the wires stay as they are
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build_dir/eco.spef
+foreach scene {slow fast shift_slow shift_fast} {
+  read_spef -corner $scene $build_dir/eco.spef
+}
+
+# leakage: LVT and SLVT cells with setup slack to spare take a higher
+# threshold flavor, which needs no new routing
+recover_vt $vt_recovery_slack [expr {$data_slew_limit * (100.0 - $eco_slew_margin) / 100.0}]
 
 set antennas [check_antennas -report_file $reports/antenna.rpt]
 puts "antenna violations: $antennas"
 write_db $build_dir/9_eco.odb
 
-extract_parasitics -ext_model_file $rc_rules
 report_slack $reports/eco_summary.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/eco_summary.txt
 report_design_area >> $reports/eco_summary.txt

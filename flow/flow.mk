@@ -3,6 +3,9 @@ FLOW_NETLIST := $(SYNTH_DIR)/hmu.v
 FLOW_SDC := constraints/hmu_func.sdc
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 FLOW_SETTINGS := flow/settings.tcl
+# the router's own options for hold repair, sourced by port_hold.tcl
+HOLD_HOOK ?= $(wildcard tools/hold_hook.tcl)
+export HOLD_HOOK
 
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_DIR) \
   FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC)
@@ -42,7 +45,7 @@ $(FLOW_DIR)/5_stitch.odb: flow/stitch.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(FLOW_DI
 	$(call flow_stage,stitch,5_stitch)
 
 $(FLOW_DIR)/6_placed.odb $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v &: flow/place.tcl \
-  flow/scan_enable.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/5_stitch.odb
+  flow/scan_enable.tcl flow/size_drivers.tcl flow/fanout_trees.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/5_stitch.odb
 	$(call flow_stage,place,6_placed)
 
 # picture
@@ -106,17 +109,17 @@ eco: $(FLOW_DIR)/9_eco.odb
 finish: $(FLOW_DIR)/10_final.odb
 gds: $(FLOW_DIR)/final.gds
 
-$(FLOW_DIR)/7_cts.odb: flow/cts.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/6_placed.odb
+$(FLOW_DIR)/7_cts.odb: flow/cts.tcl flow/port_hold.tcl $(HOLD_HOOK) $(FLOW_SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/6_placed.odb
 	$(call flow_stage,cts,7_cts)
 
 $(FLOW_DIR)/8_grt.odb: export ROUTE_STAGE = global
 $(FLOW_DIR)/8_grt.odb: export ROUTE_HOOK := $(ROUTE_HOOK)
-$(FLOW_DIR)/8_grt.odb: flow/route.tcl flow/modes.tcl flow/scan_enable.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(ROUTE_HOOK) $(FLOW_DIR)/7_cts.odb
+$(FLOW_DIR)/8_grt.odb: flow/route.tcl flow/port_hold.tcl $(HOLD_HOOK) flow/modes.tcl flow/scan_enable.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(ROUTE_HOOK) $(FLOW_DIR)/7_cts.odb
 	$(call flow_stage,route,8_grt)
 
 $(FLOW_DIR)/9_route.odb: export ROUTE_STAGE = detailed
 $(FLOW_DIR)/9_route.odb: export ROUTE_HOOK := $(ROUTE_HOOK)
-$(FLOW_DIR)/9_route.odb: flow/route.tcl flow/modes.tcl flow/scan_enable.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(ROUTE_HOOK) $(FLOW_DIR)/8_grt.odb
+$(FLOW_DIR)/9_route.odb: flow/route.tcl flow/port_hold.tcl $(HOLD_HOOK) flow/modes.tcl flow/scan_enable.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(ROUTE_HOOK) $(FLOW_DIR)/8_grt.odb
 	$(call flow_stage,route,9_route)
 
 # repair of the last misses on the extracted routes, a hook beside the tool
@@ -124,7 +127,7 @@ $(FLOW_DIR)/9_route.odb: flow/route.tcl flow/modes.tcl flow/scan_enable.tcl $(FL
 ECO_HOOK ?= $(wildcard tools/eco_hook.tcl)
 
 $(FLOW_DIR)/9_eco.odb: export ECO_HOOK := $(ECO_HOOK)
-$(FLOW_DIR)/9_eco.odb: flow/eco.tcl flow/modes.tcl flow/scan_enable.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(ECO_HOOK) $(FLOW_DIR)/9_route.odb
+$(FLOW_DIR)/9_eco.odb: flow/eco.tcl flow/recover_vt.tcl flow/port_hold.tcl $(HOLD_HOOK) flow/modes.tcl flow/scan_enable.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(ECO_HOOK) $(FLOW_DIR)/9_route.odb
 	$(call flow_stage,eco,9_eco)
 
 $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: flow/finish.tcl \

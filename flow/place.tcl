@@ -1,5 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] scan_enable.tcl]
+source [file join [file dirname [info script]] size_drivers.tcl]
+source [file join [file dirname [info script]] fanout_trees.tcl]
 
 read_db $build_dir/5_stitch.odb
 foreach lib $liberty_files {
@@ -66,9 +68,16 @@ set_dont_touch [get_nets $enable_nets]
 set_dont_touch [get_cells $enable_buffers]
 puts "place: scan enable tree of [llength $enable_buffers] buffers"
 
-# design rules
+# trees for the nets of many loads, the core reset among them
+build_fanout_trees $fanout_tree_min_loads $fanout_tree_leaf_cell $fanout_tree_leaf_size \
+  $fanout_tree_branch_cell $fanout_tree_branch_size
+
+# design rules: larger drivers first, buffers for the rest
 estimate_parasitics -placement
+size_drivers $data_slew_limit $driver_sizing_margin
+set_max_transition $early_slew_limit [current_design]
 repair_design
+set_max_transition $data_slew_limit [current_design]
 
 # port buffers, at every input that still meets logic directly
 set port_buffers {}

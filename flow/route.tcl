@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] port_hold.tcl]
 source [file join [file dirname [info script]] scan_enable.tcl]
 
 define_corners slow fast
@@ -64,7 +65,9 @@ if {$stage eq "global"} {
   set_dont_touch [get_cells $enable_buffers]
 
   repair_timing -setup
-  repair_timing -hold -hold_margin $hold_margin
+  widen_port_hold {func shift}
+  hold_repair $hold_margin
+  restore_port_hold {func shift}
 
   detailed_placement
   check_placement -verbose

@@ -78,8 +78,13 @@ proc class_of {inst} {
   if {[regexp {^hold} $name]} {
     return "hold buffers"
   }
+  # the global placements keep no buffers of their own, so the rebuffer
+  # cells come from setup repair
   if {[regexp {^rebuffer} $name]} {
-    return "repair in global placement"
+    return "timing repair"
+  }
+  if {[regexp {^fanout_tree_} $name]} {
+    return "fanout trees"
   }
   if {[regexp {^load_slew} $name]} {
     return "repair of slew, load and fanout"
@@ -173,7 +178,7 @@ proc tree_sinks {inst} {
 }
 
 # repair buffers grouped by the net that they split
-foreach class {"repair in global placement" "repair of slew, load and fanout" "timing repair"} {
+foreach class {"repair of slew, load and fanout" "timing repair"} {
   if {![dict exists $members $class]} {
     continue
   }
