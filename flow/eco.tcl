@@ -28,9 +28,29 @@ puts [exec cat $reports/eco_before.txt]
 if {![info exists ::env(ECO_HOOK)] || $::env(ECO_HOOK) eq ""} {
   error "the routed repair needs ECO_HOOK, a script that repairs and routes the routed design"
 }
+# the scan enable is held by case analysis in both modes, which leaves its
+# tree without the slew that its driver gives; sign-off times that slew, so
+# the routed repair sees the tree with the case lifted, as the repair on
+# global routes does
+lassign [scan_enable_tree $scan_enable_port] enable_nets enable_buffers
+unset_dont_touch [get_nets $enable_nets]
+unset_dont_touch [get_cells $enable_buffers]
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports $scan_enable_port]
+}
+set_mode func
 widen_port_hold {func shift}
 source $::env(ECO_HOOK)
 restore_port_hold {func shift}
+foreach mode {func shift} {
+  set_mode $mode
+  set_case_analysis 0 [get_ports $scan_enable_port]
+}
+set_mode func
+lassign [scan_enable_tree $scan_enable_port] enable_nets enable_buffers
+set_dont_touch [get_nets $enable_nets]
+set_dont_touch [get_cells $enable_buffers]
 
 # the routed design extracted once and read into every scene, as the
 # finish stage does, so that the threshold moves and the reports below see

@@ -124,8 +124,11 @@ set fanout_tree_branch_size 8
 set driver_sizing_margin 10
 # slew limit in ps that the design-rule repairs on the placement estimate
 # (placement and clock tree stages) work to; the repair on global routes
-# and the routed repair keep data_slew_limit
-set early_slew_limit 80
+# and the routed repair keep data_slew_limit. At 80 the placement repair
+# also buffered 945 nets that met the limit narrowly; at 88 the layout kept
+# 5,182 repair buffers instead of 5,998, and the repairs on global and
+# extracted routes brought every net under 80 ps at sign-off
+set early_slew_limit 88
 # scan enable tree: a leaf drives up to 30 enable pins (1 fF each) and
 # their wire, a branch up to eight leaves across a region, both well within
 # the 80 ps limit at the slow corner, since routes run longer than the
