@@ -48,6 +48,42 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan: $swapped flops swapped for SDFH"
+
+# clock gates: synthesis ties the test enable of the gates that it infers
+# low, which would hold their registers in shift; every gate takes the scan
+# enable, as the RTL's own gates do, and tie cells left without loads go
+set rewired 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set se [$inst findITerm SE]
+  set net [$se getNet]
+  if {$net eq $enable_net} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    $se disconnect
+    set loads 0
+    set ties {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        lappend ties [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach tie $ties {
+        odb::dbInst_destroy $tie
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+  $se connect $enable_net
+  incr rewired
+}
+puts "scan: $rewired clock gates take the scan enable"
 dict for {master_name count} $others {
   puts "scan: $count $master_name have no scan twin and stay off the chains"
 }
