@@ -481,8 +481,7 @@ if {[llength $tree_nets]} {
 
 # a gate whose own tree is slow would hold back every register of its
 # region, so it moves to a second tap of the region, whose tree then only
-# has to balance such gates. The branch of that tap hangs on the root net
-# ahead of the repeater, to gain one buffer of time.
+# has to balance such gates.
 estimate_parasitics -placement
 set branches [dict keys $taps]
 foreach region [dict keys $taps] {
@@ -504,9 +503,15 @@ foreach region [dict keys $taps] {
   if {![llength $early]} {
     continue
   }
+  # the branch, in the trunk cell, hangs on the net behind the region's own
+  # branch. On the root net, ahead of the repeater, it put 53 to 54 ps of
+  # slew at the root net's far end in four trial layouts, and the buffer of
+  # time that it gained there went to five delay buffers behind the early
+  # tap; as a seventh load of the hub net it put five branch inputs at 51
+  # to 52 ps
   set point [centroid $early]
-  set branch [add_buffer clk_core_branch_early_$region $branch_cell [nearest_on_path $spine $hub $point]]
-  [$branch findITerm A] connect $root_net
+  set branch [add_buffer clk_core_branch_early_$region $trunk_cell [nearest_on_path $spine $hub $point]]
+  [$branch findITerm A] connect [[[$block findInst clk_core_branch_${region}_buf] findITerm Y] getNet]
   set buffer [add_buffer clk_core_early_$region $trunk_cell $point]
   [$buffer findITerm A] connect [trunk_path $branch early_$region $point]
   set early_net [add_net clk_core_early_$region $buffer]
