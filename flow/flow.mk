@@ -45,7 +45,7 @@ $(FLOW_DIR)/5_stitch.odb: flow/stitch.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(FLOW_DI
 	$(call flow_stage,stitch,5_stitch)
 
 $(FLOW_DIR)/6_placed.odb $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v &: flow/place.tcl \
-  flow/scan_enable.tcl flow/size_drivers.tcl flow/fanout_trees.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/5_stitch.odb
+  flow/scan_enable.tcl flow/size_drivers.tcl flow/fanout_trees.tcl flow/output_buffers.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/5_stitch.odb
 	$(call flow_stage,place,6_placed)
 
 # picture

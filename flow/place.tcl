@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] scan_enable.tcl]
 source [file join [file dirname [info script]] size_drivers.tcl]
 source [file join [file dirname [info script]] fanout_trees.tcl]
+source [file join [file dirname [info script]] output_buffers.tcl]
 
 read_db $build_dir/5_stitch.odb
 foreach lib $liberty_files {
@@ -102,6 +103,7 @@ foreach bterm [$block getBTerms] {
     puts "place: port buffer at $name"
   }
 }
+lappend port_buffers {*}[buffer_output_ports $port_buffer_cell]
 if {[llength $port_buffers]} {
   set_dont_touch [get_cells $port_buffers]
 }
