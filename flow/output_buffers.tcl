@@ -3,6 +3,9 @@
 # of a scan chain drives scan_out and its own functional loads) meets that
 # logic with no buffer between, which the sign-off rules on ports forbid.
 # Such a port gets a buffer of its own beside it, which alone drives it.
+# A first version gave the port a new net and left the old one, named as
+# the port, to the logic, which wrote the port twice into the netlist: four
+# outputs then had two drivers and a loop in the sign-off run.
 
 proc buffer_output_ports {cell} {
   set db [ord::get_db]
@@ -34,11 +37,16 @@ proc buffer_output_ports {cell} {
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set port_net [odb::dbNet_create $block port_net_$base]
-    $bterm disconnect
-    $bterm connect $port_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    # the port keeps its net, which often bears the port's name and so
+    # stands for the port in the netlist; the driver and the logic move to
+    # a net of their own, which the buffer reads
+    set feed_net [odb::dbNet_create $block port_feed_$base]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $feed_net
+    }
+    [$buffer findITerm A] connect $feed_net
+    [$buffer findITerm Y] connect $net
     lappend added port_buffer_$base
     puts "place: port buffer at [$bterm getName]"
   }
