@@ -5,10 +5,52 @@ The HMU is one hardened block with eight SRAM macros inside. The controller
 top places it as a macro, feeds it the core clock at the southwest corner
 from the controller's spine, and joins its supply at the M9 pins.
 
-Measured figures in this document come from the layout of release 1.0,
+Measured figures in this document come from the layout of release 1.1,
 the run named in the README, and from the sign-off of that layout, whose
-figures are recorded in the run record Placed cells by class. Each table
-names the corner and the source.
+figures are recorded in the run record Release 1.1: power and area
+recovery, except where a table names release 1.0. Each table names the
+corner and the source.
+
+Changes from release 1.0 to release 1.1
+---------------------------------------
+
+Release 1.1 changes synthesis and layout only; the function and the RTL
+are those of release 1.0. For the controller top:
+
+* Pins, outline and supply pins are unchanged: the abstract of release
+  1.1 has the same 233 signal pins on the same edges, layers and places,
+  the same 189.594 x 152.28 um outline and the same VDD and VSS pins on
+  M9. Its obstructions are unchanged too.
+* Clock arrivals changed; the table under Clocks gives the 1.1 figures
+  and the table below both:
+
+  ==================  ===========  ===========
+  figure              release 1.0  release 1.1
+  ==================  ===========  ===========
+  clk_core mean, SS   298.3 ps     279.0 ps
+  clk_core mean, TT   230.2 ps     213.6 ps
+  clk_core mean, FF   191.8 ps     177.0 ps
+  clk_fabric, SS      124.8 ps     146.3 ps
+  clk_fabric, TT      92.7 ps      108.4 ps
+  clk_fabric, FF      75.4 ps      87.9 ps
+  slowest sink, SS    347.9 ps     338.7 ps
+  macro to register   73.4 ps      61.3 ps
+  ==================  ===========  ===========
+
+* Port slacks changed with the new hold repair; the table under Port
+  timing gives the 1.1 figures. Through the timing models the least hold
+  slack at any port at FF is 5.9 ps at ``desc_data`` (release 1.0: 12.7 ps at
+  ``desc_data``).
+* The timing models and the abstract are re-released (``views/``); the top
+  has to read the 1.1 models, since its tree and hold checks rest on their
+  clock paths and arcs.
+* 118 of the 305 clock gates are inferred by synthesis, all with their test
+  enable on ``scan_en``, so a shift still clocks every register.
+* The hold slack through the fast model is under the 10 ps that flat timing
+  at the top may take inside a block, at ``desc_data`` (5.9 ps) and
+  ``rec_data`` (9.9 ps); the block itself keeps 34.6 and 10.2 ps there.
+  Until a later release, the top should time hold at these ports flat, or
+  keep 5 ps of its own there.
 
 Outline and pins
 ----------------
@@ -82,14 +124,14 @@ M9       1.6          16.2        vertical    supply pins
 =======  ===========  ==========  ==========  =====================
 
 The specification's limit on static IR drop is 2% per rail, for the top's
-grid and the block together. Sign-off of release 1.0 measured the block's own
+grid and the block together. Sign-off of release 1.1 measured the block's own
 static drop from ideal sources at its M9 pin shapes:
 
 =====  ===============  ===========================================
 rail   block's drop     left to the top's grid up to the M9 pins
 =====  ===============  ===========================================
-VDD    0.95% (6.66 mV)  1.05%
-VSS    0.92% (6.42 mV)  1.08%
+VDD    0.95% (6.62 mV)  1.05%
+VSS    0.91% (6.39 mV)  1.09%
 =====  ===============  ===========================================
 
 The drop is taken at the typical corner's 0.7 V, with each macro at its
@@ -118,23 +160,24 @@ and the skew to 80 ps. The top balances the registers that exchange data
 with the block against the block's mean arrival, because the port budgets
 count from it. The arrivals below are the mean over the block's registers
 from the clock pin, with the derates and with a BUFx4_ASAP7_75t_R driving
-the pin, as sign-off of release 1.0 measured them:
+the pin, as sign-off of release 1.1 measured them:
 
 ==============  =========  =========  =========
 clock           SS         TT         FF
 ==============  =========  =========  =========
-``clk_core``    298.3 ps   230.2 ps   191.8 ps
-``clk_fabric``  124.8 ps   92.7 ps    75.4 ps
+``clk_core``    279.0 ps   213.6 ps   177.0 ps
+``clk_fabric``  146.3 ps   108.4 ps   87.9 ps
 ==============  =========  =========  =========
 
-Sign-off measured 19.1 ps of skew among the registers, and the project's
-clock tree check 347.9 ps of insertion at the slowest ``clk_core`` sink
-with the late derate (both at SS, release 1.0). The eight macros are
-clocked about 35 ps ahead of the registers on purpose, which takes part of
-their 50 ps input hold time off the data paths; from the earliest macro to
-the latest register the spread is 73.4 ps. The timing models give the top's
-clock tree builder the block's clock tree paths without the derates
-(rising, 20 ps at the pin, release 1.0):
+Sign-off measured 44.2 ps of skew among the registers, and the project's
+clock tree check 338.7 ps of insertion at the slowest ``clk_core`` sink
+with the late derate (both at SS, release 1.1). The eight macros are
+clocked about 34 ps ahead of the registers' mean on purpose, which takes
+part of their 50 ps input hold time off the data paths; from the earliest
+macro to the latest register the spread is 61.3 ps. The timing models give
+the top's clock tree builder the block's clock tree paths without the
+derates; the figures below are release 1.0's and were not read again from
+the 1.1 models (rising, 20 ps at the pin, release 1.0):
 
 ==============  ==================  ==================
 clock           SS, min to max      FF, min to max
@@ -165,7 +208,7 @@ allows for.
 
 The slacks below are what the block leaves at each port within these
 budgets, timed by the router on the routed database with the sign-off
-extraction (``make views_readback``, release 1.0), worst of each group.
+extraction (``make views_readback``, release 1.1), worst of each group.
 Hold is shown at FF, where it is least. The last two columns time the
 timing model in place of the block with the same budgets; at the outputs
 the model reads less, because it lacks the common-path credit between the
@@ -177,18 +220,19 @@ is what the top sees, so its figures are the ones to keep.
 ports                          setup, SS   hold, FF  setup, SS   hold, FF
                                block       block     model       model
 =============================  ==========  ========  ==========  ========
-``rec_data``                   305.7 ps    18.6 ps   306.0 ps    18.4 ps
-``rec_valid``                  194.9 ps    20.5 ps   195.2 ps    20.2 ps
-``rec_ready``                  365.8 ps    39.6 ps   349.4 ps    31.0 ps
-``desc_ready``                 39.5 ps     30.9 ps   39.7 ps     30.7 ps
-``desc_valid``                 353.3 ps    55.0 ps   331.0 ps    24.7 ps
-``desc_data``                  338.2 ps    43.1 ps   316.3 ps    12.7 ps
-``scan_out``, core             291.0 ps    none      287.1 ps    none
-``scan_out``, fabric           552.3 ps    none      550.9 ps    none
+``rec_data``                   313.7 ps    10.2 ps   313.9 ps    9.9 ps
+``rec_valid``                  30.3 ps     19.9 ps   30.4 ps     19.6 ps
+``rec_ready``                  401.3 ps    27.4 ps   385.1 ps    19.1 ps
+``desc_ready``                 163.7 ps    20.3 ps   163.8 ps    20.4 ps
+``desc_valid``                 435.1 ps    40.7 ps   383.7 ps    11.8 ps
+``desc_data``                  391.2 ps    34.6 ps   340.3 ps    5.9 ps
+``scan_out``, core             328.3 ps    none      324.5 ps    none
+``scan_out``, fabric           522.4 ps    none      520.3 ps    none
 =============================  ==========  ========  ==========  ========
 
 The sign-off timer, with the working constraints, reads the block's worst
-setup slack as 45.1 ps at SS and its worst hold slack as 12.4 ps at FF.
+setup slack as 26.0 ps at SS and its worst hold slack as 4.2 ps at FF
+(release 1.1; 45.1 and 12.4 ps in release 1.0).
 Flat timing at the top can take 4 to 6 ps of hold inside a block, so
 ``desc_data`` through the model and the record inputs leave the least room.
 In functional mode the scan ports are bounded to 1 ns and have no hold
@@ -254,9 +298,9 @@ cycles.
 ``scan_en`` is 1 while the chains shift and must be 0 in functional mode. It
 selects the scan input of every flop, holds the clock gates open through
 their test inputs and holds the memories disabled, so that shift leaves
-their contents intact. It drives a tree of 389 BUFx16f buffers, one leaf
-for every 30 enable pins, and the slow model asks for 822.3 ps of setup and
-the fast model for 76.5 ps of hold against ``clk_core`` (release 1.0).
+their contents intact. It drives a tree of 539 buffers, one leaf for every
+30 enable pins, and the slow model asks for 845.6 ps of setup and the
+fast model for 47.8 ps of hold against ``clk_core`` (release 1.1).
 ``scan_en`` must therefore change only under the 10 ns shift clock, and
 never within a functional cycle.
 
@@ -359,6 +403,6 @@ macros' typical-only views and are estimates, at both corners.
 Timed in place of the block with the budgets of the hand-off constraints,
 the models reproduce the block's own slacks at the inputs within 0.3 ps.
 At the outputs they read 1 to 30 ps less, for the reasons given under port
-timing. The least is the hold slack of ``desc_data`` at FF, 12.7 ps through
-the model against 43.1 ps in the block, both timed by the router
-(release 1.0).
+timing. The least is the hold slack of ``desc_data`` at FF, 5.9 ps
+through the model against 34.6 ps in the block, both timed by the
+router (release 1.1; release 1.0: ``desc_data``, 12.7 ps against 43.1 ps).

@@ -263,45 +263,66 @@ each epoch sends at most ``CANDIDATES`` descriptors of each kind.
 
 ``CANDIDATES`` may lie between 16 and 64, and is set by the block's planned
 size of about 50,000 placed cells. Synthesis of the whole design, with the
-8-entry write queues, gave:
+8-entry write queues, gave (synthesized cells without the macros):
 
-==========  ==================  ===============================
-CANDIDATES  synthesized cells   placed cells, at 1.40 to one
-==========  ==================  ===============================
-16          35,435              about 49,600 (50,441 measured)
-24          38,094              about 53,300
-32          40,619              about 56,900
-==========  ==================  ===============================
+==========  =============================  =============================
+CANDIDATES  release 1.0 synthesis          release 1.1 synthesis, with
+                                           inferred clock gates
+==========  =============================  =============================
+16          36,034; 50,441 placed          33,493 (200 gates); 42,352
+                                           placed
+24          about 38,700 (trial of an      35,099 (216 gates); about
+            earlier RTL: +2,659)           44,400 placed at 1.26 to one
+32          about 41,200 (trial of an      not synthesized
+            earlier RTL: +5,184)
+==========  =============================  =============================
 
-Each entry of the two lists costs about 160 synthesized cells. The table
-comes from a trial synthesis of an earlier RTL. The final layout turns the 36,034 synthesized cells at ``CANDIDATES`` 16 into 50,441
-placed cells, 1.40 to one:
+The 1.0 figures for 24 and 32 entries come from a trial synthesis of an
+earlier RTL (35,435, 38,094 and 40,619 cells), shifted to the final RTL.
+The 1.1 figures for 16 and 24 entries come from the synthesis of commit
+ed535ac at each setting, run in full; 24 entries add 1,606 synthesized
+cells (806 registers, 16 clock gates), some 100 cells an entry of the two
+lists. The layouts turned them into placed cells by class:
 
-=====================================  =======  ==========================
-class                                  cells    cause
-=====================================  =======  ==========================
-synthesized logic                      25,793   the RTL, as synthesized and
-                                                resized
-flops                                  10,045   the RTL's registers, as scan
-                                                flops
-clock gates                            82       the RTL's gates
-repair of slew, load and fanout        9,668    high-fanout nets and weak
-                                                drivers under the 80 ps
-                                                limit
-timing repair                          98       setup repair
-hold buffers                           3,165    macro input hold time, scan
-                                                paths, port budgets
-scan enable tree                       525      10,127 enable pins
-clock tree                             969      trunk, taps and leaf trees
-port buffers                           96       inputs that met logic
-=====================================  =======  ==========================
+=====================================  ========  ========  ==========================
+class                                  1.0       1.1       cause
+=====================================  ========  ========  ==========================
+synthesized logic                      25,793    23,184    the RTL, as synthesized and
+                                                           resized
+flops                                  10,045    10,045    the RTL's registers, as scan
+                                                           flops
+clock gates                            82        305       the RTL's 82 gates and 118
+                                                           inferred ones, copied where
+                                                           a gate had more than 48
+                                                           registers
+repair of slew, load and fanout        9,668     5,044     weak drivers on long wires
+                                                           (in a trial, 607 of the
+                                                           nets left over the limit
+                                                           ended at a macro's write
+                                                           data pin), and nets of
+                                                           many loads, under the
+                                                           80 ps limit
+fanout trees                           none      21        planned trees of the nets
+                                                           of 128 loads or more
+timing repair                          98        577       setup repair
+hold buffers                           3,165     1,191     macro input hold time, scan
+                                                           paths, port budgets
+scan enable tree                       525       539       10,127 enable pins in 1.0,
+                                                           10,350 in 1.1
+clock tree                             969       1,345     trunk, taps, leaf trees and
+                                                           buffers behind gates
+port buffers                           96        101       inputs that met logic, and
+                                                           an output that shared its
+                                                           driver with logic
+placed cells                           50,441    42,352
+=====================================  ========  ========  ==========================
 
-Taps, row end caps, fill and the macros are not counted. Lists of 24 or
-32 entries would add about 2,700 or 5,200 synthesized cells and, at the
-same ratio, some 3,700 or 7,300 placed cells, so ``CANDIDATES`` stays 16,
-the smallest setting, and the block lands at about 50,000 placed cells as
-planned. It still lets 16 promotions and 16 demotions leave every 5.1 us.
-The classes are counted from the final database by ``make cell_classes``.
+Taps, row end caps, fill and the macros are not counted. Lists of 24
+entries would, at the ratio of 1.1, add some 2,000 placed cells and bring
+the block to about 44,400, still under the planned 50,000; ``CANDIDATES``
+stays 16 in release 1.1, which is no change of function. It lets 16
+promotions and 16 demotions leave every 5.1 us. The classes are counted
+from the final database by ``make cell_classes``.
 
 Ingress and resets
 ------------------

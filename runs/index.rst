@@ -96,3 +96,14 @@ placement overflow before routing and the global-route overflow after it.
      - 3 tracks
      - 0
      - 8,517 cells, 27,413 core
+   * - :doc:`2026-12-23-release-1.1`
+     - f1feae8 (record run), trials from ed535ac
+     - sign-off, record
+     - 42,352
+     - +26.0
+     - 0
+     - n/a
+     - +4.2
+     - n/a
+     - 0
+     - 8,178 cells, 27,413 core
