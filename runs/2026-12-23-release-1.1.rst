@@ -273,7 +273,27 @@ Standard-cell power is 5.89 mW against the target of 5.9 mW, so it meets
 it by 0.01 mW; the clock network takes 2.61 mW, more than on trial x3
 (2.43 mW), with 1,345 clock tree cells against 1,258.
 
-The release run on a clean clone is described in the README.
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit
+d0b4a25, with the locked limits beside the clone and an empty home folder,
+rebuilt the block from synthesis through the ECO stage to the GDS (its DEF
+equal byte for byte to the record run's), wrote the views, ran the sign-off
+command with its release bar and then the own checks, and ended with exit
+0. Each own check passed and each rejected case failed as it must. The
+commit is tagged ``v1.1``. Its last lines:
+
+::
+
+   PASS  mutants      2 of 2 items passed, 1340 s
+   PASS  gatesim      24 of 24 items passed, 1419 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 53 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS hmu: 31 passed; not applicable: frozen, antenna, levels
+   8 passed, 0 failed
+   sign-off command: SIGNOFF PASS hmu: 31 passed; not applicable: frozen, antenna, levels (exit 0)
 
 Not run
 -------

@@ -97,7 +97,7 @@ placement overflow before routing and the global-route overflow after it.
      - 0
      - 8,517 cells, 27,413 core
    * - :doc:`2026-12-23-release-1.1`
-     - f1feae8 (record run), trials from ed535ac
+     - 16e55b6 (record run), d0b4a25 (clean clone, release bar), trials from ed535ac
      - sign-off, record
      - 42,352
      - +26.0

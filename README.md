@@ -16,7 +16,13 @@ enable buffers grey, macros light grey.
 
 ## Status
 
-**Release 1.1** is the commit tagged `v1.1`. It keeps the RTL, outline,
+**Release 1.1** is commit d0b4a25, tagged `v1.1`. `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of that commit, with an empty
+home folder, rebuilt the block from synthesis to GDS and its views (the DEF
+equal byte for byte to the record run's) and gave **SIGNOFF PASS** (31
+passed, the record's 17 figures included; frozen, antenna and levels not
+applicable), with all 8 own checks passing. Commits after it change only the
+README and `runs/`. It keeps the RTL, outline,
 pins, supply pins and testbench of release 1.0 and recovers area and power
 in synthesis and layout: synthesis infers clock gates, placement sizes
 drivers before it buffers, hold repair pads only the ends that miss, and the
