@@ -298,7 +298,7 @@ commit is tagged ``v1.1``. Its last lines:
 Not run
 -------
 
-The macro access count of the issue's macro power item was not made. The
+The count of macro accesses per record and per sweep word was not made. The
 hold comparison was run on trial x3, whose layout has the same cell classes
 as the record run's, not on the record run's own sign-off timing. The
 share of registers behind gates was not counted on the 1.0 layout. Nothing
