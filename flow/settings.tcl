@@ -208,10 +208,12 @@ set hold_margin 5
 # fractional size, these too; with them hold repair took 1,058 cells where
 # it took 1,797 buffers, 589 of them at macro inputs against 1,130
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-# the ports keep 10 ps of hold at the fast corner (and a picosecond for
-# rounding) for the flat timing of the controller top, which read hold 4 to
-# 6 ps worse than the block alone; port_hold.tcl applies it
-set port_hold_margin 11
+# the ports keep 10 ps of hold at the fast corner for the controller top,
+# and 2 ps for what sign-off's extraction and the timing model's derates
+# take off the flow's figure: on release 1.1, with 11 here, rec_data kept
+# 10.2 ps in the block at sign-off and 9.9 ps through the fast model;
+# port_hold.tcl applies it
+set port_hold_margin 12
 # the ports and their clocks of each mode: {clock inputs outputs ...}
 set port_hold_ports {
   func {
