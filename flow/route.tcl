@@ -64,7 +64,16 @@ if {$stage eq "global"} {
   set_dont_touch [get_nets $enable_nets]
   set_dont_touch [get_cells $enable_buffers]
 
-  repair_timing -setup
+  # setup repair sizes first, and buffers only if sizing leaves an end
+  # short. The slew repair just above buffers the long routes of some
+  # paths across the die (clock gate enables of the table banks 100 um
+  # from their select logic read -209 ps after it on release 1.1); sizing
+  # alone brought every end back to +11 ps there, and the full repair went
+  # on to add 453 buffers on paths that met
+  repair_timing -setup -sequence size,swap,vt_swap
+  if {[worst_slack -max] < 0} {
+    repair_timing -setup
+  }
   widen_port_hold {func shift}
   hold_repair $hold_margin
   restore_port_hold {func shift}
