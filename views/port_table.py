@@ -8,6 +8,9 @@ import re
 import sys
 
 CORNERS = {"slow": "SS", "fast": "FF"}
+MODES = ("func", "shift")
+# the hand-off constraints must give the working constraints' slack
+HANDOFF_TOLERANCE_PS = 1.0
 # operating point of the figures: transitions at both pins, load on outputs
 TRANSITION_PS = 20.0
 LOAD_FF = 5.0
@@ -136,8 +139,9 @@ def main():
         model = Model(f"{args.views}/hmu_{corner}.lib")
         router = arcs(f"{args.work}/arcs_{corner}.router")
         timer = arcs(f"{args.work}/arcs_{corner}.timer")
-        block = slacks(f"{args.work}/block_{corner}.txt")
-        through = slacks(f"{args.work}/model_{corner}.txt")
+        block = {mode: slacks(f"{args.work}/block_{mode}_{corner}.txt") for mode in MODES}
+        handoff = {mode: slacks(f"{args.work}/handoff_{mode}_{corner}.txt") for mode in MODES}
+        through = {mode: slacks(f"{args.work}/model_{mode}_{corner}.txt") for mode in MODES}
 
         if plain(router) != plain(timer):
             print(f"FAIL {corner}/read: the router and OpenSTA read different arcs")
@@ -152,7 +156,7 @@ def main():
             for kind in ("min_clock_tree_path", "max_clock_tree_path"):
                 if kind not in kinds:
                     missing.append(f"{clock} {kind}")
-        timed = {port for port, _ in block}
+        timed = {port for mode in MODES for port, _ in block[mode]}
         for name, pin in model.pins.items():
             if not pin["capacitance"]:
                 missing.append(f"{name} capacitance")
@@ -170,45 +174,73 @@ def main():
         else:
             print(f"PASS {corner}/sections: clock tree paths, every pin of the abstract with its capacitance, arcs at every timed port")
 
-        # port figures by group
-        check = "setup" if corner == "slow" else "hold"
-        rows = {}
-        for name, pin in model.pins.items():
-            if pin["direction"] == "input":
-                kinds = {"setup_rising"} if check == "setup" else {"hold_rising"}
-                value, clock = model.figure(name, kinds)
-            else:
-                value, clock = model.figure(name, {"rising_edge"}, early=(check == "hold"))
-            if clock is None and (name, check) not in block:
+        # hand-off constraints against the working ones, every port and check
+        for mode in MODES:
+            if not block[mode]:
+                print(f"FAIL {mode}/{corner}/hand-off: no port slack under the working constraints")
+                failed += 1
                 continue
-            key = group_of(name, clock or "-")
-            row = rows.setdefault(key, {"bits": [], "figure": None, "block": None, "through": None})
-            bit = re.search(r"\[(\d+)\]$", name)
-            if bit:
-                row["bits"].append(int(bit.group(1)))
-            early_output = pin["direction"] == "output" and check == "hold"
-            for field, candidate, worse in (("figure", value, min if early_output else max),
-                                            ("block", block.get((name, check)), min),
-                                            ("through", through.get((name, check)), min)):
-                if candidate is not None:
-                    row[field] = candidate if row[field] is None else worse(row[field], candidate)
-        tables[corner] = (label, check, rows)
+            apart = []
+            for key, value in sorted(block[mode].items()):
+                other = handoff[mode].get(key)
+                if other is None or abs(other - value) > HANDOFF_TOLERANCE_PS:
+                    apart.append((key, value, other))
+            if apart:
+                (port, check), value, other = apart[0]
+                print(f"FAIL {mode}/{corner}/hand-off: {len(apart)} of {len(block[mode])} port checks more than "
+                      f"{HANDOFF_TOLERANCE_PS:.0f} ps apart or missing, first {port} {check}: {value:.1f} "
+                      f"against {'none' if other is None else f'{other:.1f}'}")
+                failed += 1
+            else:
+                worst = max(abs(handoff[mode][key] - value) for key, value in block[mode].items())
+                print(f"PASS {mode}/{corner}/hand-off: {len(block[mode])} port checks, at most {worst:.2f} ps "
+                      f"from the working constraints")
+
+        # port figures by group
+        for mode in MODES:
+            for check in ("setup", "hold"):
+                if check == "setup" and corner == "fast":
+                    continue
+                rows = {}
+                for name, pin in model.pins.items():
+                    if pin["direction"] == "input":
+                        kinds = {"setup_rising"} if check == "setup" else {"hold_rising"}
+                        value, clock = model.figure(name, kinds)
+                    else:
+                        value, clock = model.figure(name, {"rising_edge"}, early=(check == "hold"))
+                    if (name, check) not in block[mode]:
+                        continue
+                    key = group_of(name, clock or "-")
+                    row = rows.setdefault(key, {"bits": [], "figure": None, "block": None, "handoff": None,
+                                                "through": None})
+                    bit = re.search(r"\[(\d+)\]$", name)
+                    if bit:
+                        row["bits"].append(int(bit.group(1)))
+                    early_output = pin["direction"] == "output" and check == "hold"
+                    for field, candidate, worse in (("figure", value, min if early_output else max),
+                                                    ("block", block[mode].get((name, check)), min),
+                                                    ("handoff", handoff[mode].get((name, check)), min),
+                                                    ("through", through[mode].get((name, check)), min)):
+                        if candidate is not None:
+                            row[field] = candidate if row[field] is None else worse(row[field], candidate)
+                tables[(mode, corner, check)] = (label, rows)
 
     def show(value):
         return "-" if value is None else f"{value:.1f}"
 
-    for corner, (label, check, rows) in tables.items():
+    for (mode, corner, check), (label, rows) in tables.items():
         print()
-        print(f"{check} at {label}: model figure at {TRANSITION_PS:.0f} ps transitions and {LOAD_FF:.0f} fF, "
-              f"worst of each group, in ps")
+        print(f"{mode} mode, {check} at {label}: model figure at {TRANSITION_PS:.0f} ps transitions and "
+              f"{LOAD_FF:.0f} fF, worst of each group, in ps")
         figure = "setup / clock to Q, late" if check == "setup" else "hold / clock to Q, early"
-        head = f"{'ports':<30} {'clock':<11} {figure:>26} {'block slack':>12} {'slack through model':>20}"
+        head = (f"{'ports':<30} {'clock':<11} {figure:>26} {'block slack':>12} {'hand-off slack':>15} "
+                f"{'slack through model':>20}")
         print(head)
         print("-" * len(head))
         for (base, clock), row in sorted(rows.items(), key=lambda item: (item[0][1], item[0][0])):
             name = f"{base}[{ranges(row['bits'])}]" if row["bits"] else base
             print(f"{name:<30} {clock:<11} {show(row['figure']):>26} {show(row['block']):>12} "
-                  f"{show(row['through']):>20}")
+                  f"{show(row['handoff']):>15} {show(row['through']):>20}")
 
     if failed:
         sys.exit(1)

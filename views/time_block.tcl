@@ -13,14 +13,18 @@ foreach lib $libraries {
 read_db $::env(VIEWS_DATABASE)
 read_spef $::env(VIEWS_SPEF)
 
-# the working constraints; their budgets follow the built tree
+# the working constraints of one mode, whose budgets follow the built
+# tree, or the hand-off constraints written from them
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
 set report [open $::env(VIEWS_REPORT) w]
 puts $report "corner $corner"
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+  if {[info commands at_mean_arrival] eq ""} {
+    break
+  }
   puts $report [format "arrival %s %.3f" $clock [mean_clock_arrival $clock]]
 
   # the register whose arrival the port budgets count from, early and late

@@ -14,8 +14,12 @@ SPEF_CORNERS := SS TT FF
 MODEL_CORNERS := slow fast
 corner_spef = $(VIEWS_DIR)/hmu_$(if $(filter slow,$(1)),SS,FF).spef
 
+# both modes, each with a constraints file for each corner
+MODES := func shift
+
 VIEWS := hmu.gds hmu.v hmu_lvs.v $(foreach corner,$(SPEF_CORNERS),hmu_$(corner).spef) \
-  hmu_func.sdc hmu_shift.sdc hmu.lef $(foreach corner,$(MODEL_CORNERS),hmu_$(corner).lib)
+  $(foreach mode,$(MODES),$(foreach corner,$(MODEL_CORNERS),hmu_$(mode)_$(corner).sdc)) \
+  hmu.lef $(foreach corner,$(MODEL_CORNERS),hmu_$(corner).lib)
 RELEASED_VIEWS := hmu.lef $(foreach corner,$(MODEL_CORNERS),hmu_$(corner).lib)
 
 .PHONY: views views_release views_readback views_pin_map
@@ -44,16 +48,25 @@ $(VIEWS_WORK)/extracted.spef: views/extract.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/fin
 $(VIEWS_DIR)/hmu_%.spef: $(VIEWS_WORK)/extracted.spef
 	sed '1,20s/^\*DATE .*/*DATE ""/' $< > $@
 
-# clock arrivals and port slacks under the working constraints
-$(VIEWS_WORK)/block_%.txt: views/time_block.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(VIEWS_DATABASE) \
-  $(call corner_spef,slow) $(call corner_spef,fast)
-	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_SPEF=$(call corner_spef,$*) VIEWS_REPORT=$@ \
-	  $(PNR) -threads $(THREADS) -exit views/time_block.tcl 2>&1 | tee $(VIEWS_WORK)/block_$*.log
+# clock arrivals and port slacks under the working constraints of a mode,
+# the hand-off constraints filled from them, and the port slacks under
+# those, a mode and a corner a session
+define mode_corner_rules
+$(VIEWS_WORK)/block_$(1)_$(2).txt: views/time_block.tcl $(FLOW_SETTINGS) constraints/hmu_$(1).sdc \
+  $(VIEWS_DATABASE) $(call corner_spef,$(2))
+	mkdir -p $(VIEWS_WORK)
+	$(VIEWS_ENV) VIEWS_CORNER=$(2) VIEWS_SPEF=$(call corner_spef,$(2)) VIEWS_SDC=constraints/hmu_$(1).sdc \
+	  VIEWS_REPORT=$$@ $(PNR) -threads $(THREADS) -exit views/time_block.tcl 2>&1 | tee $(VIEWS_WORK)/block_$(1)_$(2).log
 
-# constraints at the top, with the budgets as numbers
-$(VIEWS_DIR)/hmu_%.sdc: views/hmu_%.sdc.in views/fill_sdc.py $(VIEWS_WORK)/block_slow.txt $(VIEWS_WORK)/block_fast.txt
-	python3 views/fill_sdc.py --template $< --slow $(VIEWS_WORK)/block_slow.txt \
-	  --fast $(VIEWS_WORK)/block_fast.txt --out $@
+$(VIEWS_DIR)/hmu_$(1)_$(2).sdc: views/hmu_$(1).sdc.in views/fill_sdc.py $(VIEWS_WORK)/block_$(1)_$(2).txt
+	python3 views/fill_sdc.py --template $$< --block $(VIEWS_WORK)/block_$(1)_$(2).txt --corner $(2) --out $$@
+
+$(VIEWS_WORK)/handoff_$(1)_$(2).txt: views/time_block.tcl $(FLOW_SETTINGS) $(VIEWS_DIR)/hmu_$(1)_$(2).sdc \
+  $(VIEWS_DATABASE) $(call corner_spef,$(2))
+	$(VIEWS_ENV) VIEWS_CORNER=$(2) VIEWS_SPEF=$(call corner_spef,$(2)) VIEWS_SDC=$(VIEWS_DIR)/hmu_$(1)_$(2).sdc \
+	  VIEWS_REPORT=$$@ $(PNR) -threads $(THREADS) -exit views/time_block.tcl 2>&1 | tee $(VIEWS_WORK)/handoff_$(1)_$(2).log
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(MODEL_CORNERS),$(eval $(call mode_corner_rules,$(mode),$(corner)))))
 
 # timing models, from the functional constraints without their driving
 # cells, which would otherwise add the clock port's driver to every arc
@@ -73,13 +86,14 @@ views_release: $(addprefix $(VIEWS_DIR)/,$(RELEASED_VIEWS))
 	cp $^ views/
 
 # each view read once: the abstract in the router, each model in the router
-# and in OpenSTA, and each model timed in place of the block with the
-# budgets of the functional constraints
-views_readback: views
+# and in OpenSTA, the block under the hand-off constraints of each mode and
+# corner, and each model timed in place of the block with the budgets of
+# each mode at its corner
+HANDOFF_TIMING := $(foreach mode,$(MODES),$(foreach corner,$(MODEL_CORNERS),$(VIEWS_WORK)/handoff_$(mode)_$(corner).txt))
+
+views_readback: views $(HANDOFF_TIMING)
 	$(VIEWS_ENV) VIEWS_LEF=$(VIEWS_DIR)/hmu.lef \
 	  $(PNR) -threads $(THREADS) -exit views/readback_lef.tcl 2>&1 | tee $(VIEWS_WORK)/readback_lef.log
-	python3 views/wrapper.py --netlist $(VIEWS_DIR)/hmu.v --sdc $(VIEWS_DIR)/hmu_func.sdc \
-	  --out $(VIEWS_WORK)/wrapper
 	for corner in $(MODEL_CORNERS); do \
 	  lib=$(VIEWS_DIR)/hmu_$$corner.lib; \
 	  log=$(VIEWS_WORK)/arcs_$$corner.router.log; \
@@ -88,10 +102,15 @@ views_readback: views
 	  log=$(VIEWS_WORK)/arcs_$$corner.timer.log; \
 	  VIEWS_LIBERTY=$$lib VIEWS_ARCS=$(VIEWS_WORK)/arcs_$$corner.timer \
 	    sta -no_splash -no_init -exit views/list_arcs.tcl > $$log 2>&1 || { tail -3 $$log; exit 1; }; \
-	  log=$(VIEWS_WORK)/readback_$$corner.log; \
-	  $(VIEWS_ENV) VIEWS_CORNER=$$corner VIEWS_LIBERTY=$$lib VIEWS_WRAPPER=$(VIEWS_WORK)/wrapper \
-	    VIEWS_REPORT=$(VIEWS_WORK)/model_$$corner.txt \
-	    $(PNR) -threads $(THREADS) -exit views/readback_model.tcl > $$log 2>&1 || { tail -3 $$log; exit 1; }; \
+	  for mode in $(MODES); do \
+	    wrapper=$(VIEWS_WORK)/wrapper_$${mode}_$$corner; \
+	    python3 views/wrapper.py --netlist $(VIEWS_DIR)/hmu.v --sdc $(VIEWS_DIR)/hmu_$${mode}_$$corner.sdc \
+	      --block $(VIEWS_WORK)/block_$${mode}_$$corner.txt --out $$wrapper; \
+	    log=$(VIEWS_WORK)/readback_$${mode}_$$corner.log; \
+	    $(VIEWS_ENV) VIEWS_CORNER=$$corner VIEWS_LIBERTY=$$lib VIEWS_WRAPPER=$$wrapper \
+	      VIEWS_REPORT=$(VIEWS_WORK)/model_$${mode}_$$corner.txt \
+	      $(PNR) -threads $(THREADS) -exit views/readback_model.tcl > $$log 2>&1 || { tail -3 $$log; exit 1; }; \
+	  done; \
 	done
 	python3 views/port_table.py --work $(VIEWS_WORK) --views $(VIEWS_DIR) | tee $(VIEWS_DIR)/port_table.txt
 
