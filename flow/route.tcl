@@ -54,9 +54,17 @@ if {$stage eq "global"} {
     set_mode $mode
     unset_case_analysis [get_ports $scan_enable_port]
   }
+  # the repair buffers every net within some percent of the limit as well,
+  # for what routing may add, so it works to global_route_slew_limit here;
+  # the routed repair holds the limit itself on the extracted wires
+  foreach mode {func shift} {
+    set_mode $mode
+    set_max_transition $global_route_slew_limit [current_design]
+  }
   repair_design
   foreach mode {func shift} {
     set_mode $mode
+    set_max_transition $data_slew_limit [current_design]
     set_case_analysis 0 [get_ports $scan_enable_port]
   }
   set_mode func

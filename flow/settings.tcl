@@ -232,6 +232,12 @@ set port_hold_ports {
 
 # global route
 set layer_adjustment 0.25
+# slew limit in ps of the repair on global routes. At 80, on a trial of the
+# release 1.1 placement, it buffered 513 nets, 33 of them over the limit and
+# the rest within the margin that it keeps for routing, which is also what
+# made its paths across the die 240 ps short; at 84 it buffered 259 nets.
+# The routed repair keeps eco_slew_margin under 80 ps on the extracted wires
+set global_route_slew_limit 84
 # M6 is the only horizontal layer over the macros, where no pin needs room,
 # and the signals between regions A and B cross the column pair on it
 set crossing_layer M6
