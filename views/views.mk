@@ -114,6 +114,41 @@ views_readback: views $(HANDOFF_TIMING)
 	done
 	python3 views/port_table.py --work $(VIEWS_WORK) --views $(VIEWS_DIR) | tee $(VIEWS_DIR)/port_table.txt
 
+# each case spoils a copy of one hand-off constraints file with sed, the
+# block is timed under it, and the port table, on a copy of the read-back's
+# reports (make views_readback first), must then fail on the item that the
+# case names
+HANDOFF_CASES := $(sort $(wildcard tests/cases/handoff_*.sed))
+
+.PHONY: test_views_readback
+
+test_views_readback: views $(HANDOFF_TIMING)
+	@for case in $(HANDOFF_CASES); do \
+	  name=$$(basename $$case .sed); \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  file=$$(sed -n 's/^# file: //p' $$case); \
+	  stem=$$(basename $$file .sdc); stem=$${stem#hmu_}; corner=$${stem##*_}; \
+	  spef=$(VIEWS_DIR)/hmu_$$(if [ $$corner = slow ]; then echo SS; else echo FF; fi).spef; \
+	  work=$(VIEWS_WORK)/cases/$$name; \
+	  rm -rf $$work; mkdir -p $$work; \
+	  cp $(VIEWS_WORK)/*.txt $(VIEWS_WORK)/arcs_*.router $(VIEWS_WORK)/arcs_*.timer $$work/; \
+	  sed -f $$case $(VIEWS_DIR)/$$file > $$work/$$file; \
+	  if cmp -s $(VIEWS_DIR)/$$file $$work/$$file; then \
+	    echo "$$name: the case changed nothing"; exit 1; \
+	  fi; \
+	  $(VIEWS_ENV) VIEWS_CORNER=$$corner VIEWS_SPEF=$$spef VIEWS_SDC=$$work/$$file \
+	    VIEWS_REPORT=$$work/handoff_$$stem.txt $(PNR) -threads $(THREADS) -exit views/time_block.tcl \
+	    > $$work/time.log 2>&1 || { echo "$$name: the timing did not run"; tail -3 $$work/time.log; exit 1; }; \
+	  if python3 views/port_table.py --work $$work --views $(VIEWS_DIR) > $$work/check.log 2>&1; then \
+	    echo "$$name: passed, but should fail"; exit 1; \
+	  fi; \
+	  if ! grep -qF "FAIL $$expect:" $$work/check.log; then \
+	    echo "$$name: did not fail on $$expect"; tail -3 $$work/check.log; exit 1; \
+	  fi; \
+	  echo "$$name: fails as expected"; \
+	  grep '^FAIL' $$work/check.log | sed 's/^/  /'; \
+	done
+
 # pin map of the released abstract, for the integration notes
 views_pin_map:
 	python3 views/pin_map.py views/hmu.lef
