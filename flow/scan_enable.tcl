@@ -1,5 +1,7 @@
 # nets and buffers of the scan enable tree, from the port down to the
-# first pin that is no buffer or inverter
+# first pin that is no buffer, inverter or delay cell; the routed repair,
+# which runs while the hold delay cells are free, may buffer a branch with
+# one, and the walk stopped there before
 proc scan_enable_tree {port} {
   set block [ord::get_db_block]
   set nets {}
@@ -10,7 +12,7 @@ proc scan_enable_tree {port} {
     lappend nets [$net getName]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm getIoType] ne "INPUT" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      if {[$iterm getIoType] ne "INPUT" || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
         continue
       }
       lappend buffers [$inst getName]
