@@ -604,7 +604,7 @@ for {set index 0} {$index < $count} {incr index} {
   set delays 0
   while {$macro_target - [get_property [get_pins $pin_name] arrival_max_rise] > $macro_tolerance} {
     set tap_net [[$buffer findITerm A] getNet]
-    set delay [add_buffer clk_core_macro_delay_${index}_$delays $delay_cell [$buffer getLocation]]
+    set delay [add_buffer clk_core_macro_delay_${index}_$delays $macro_delay_cell [$buffer getLocation]]
     [$buffer findITerm A] disconnect
     [$delay findITerm A] connect $tap_net
     [$buffer findITerm A] connect [add_net clk_core_macro_delay_${index}_$delays $delay]

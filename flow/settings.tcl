@@ -150,7 +150,14 @@ set branch_cell BUFx24_ASAP7_75t_L
 # switching every cycle, took 0.36 mW in the sign-off power run; BUFx2_R
 # gave 113 ps of slew at the input of a tap buffer, over the 50 ps limit
 set delay_cell BUFx6f_ASAP7_75t_L
-set macro_clock_cell BUFx12f_ASAP7_75t_L
+# the buffer at each macro drives its 25 fF clock pin alone; a BUFx12f
+# there took 15.8 uW each in the sign-off power run of a release 1.2 trial,
+# and a BUFx8 keeps the pin's slew at 46.5 ps by the own clock check
+set macro_clock_cell BUFx8_ASAP7_75t_L
+# the macros' delay buffers stand in a chain at one spot, each driving only
+# the next; on the same trial the 34 of them, of delay_cell, took 0.10 mW,
+# so a smaller cell serves there
+set macro_delay_cell BUFx4_ASAP7_75t_L
 set clock_gate_cell ICGx2_ASAP7_75t_L
 # most registers behind one clock gate; a gate with more gets copies
 set gate_clone_size 48
