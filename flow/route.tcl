@@ -35,6 +35,68 @@ if {[info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
 set reports $build_dir/reports
 file mkdir $reports
 
+# buffers that setup repair inserted, by the name it gives them
+proc timing_buffers {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match rebuffer* [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
+# pairs of inverters among the given cells, the first driving only the
+# second ones, are taken out and the loads joined to the first one's input
+proc remove_inverter_pairs {names} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach name $names {
+    set first [$block findInst $name]
+    if {$first eq "NULL" || ![string match INV* [[$first getMaster] getName]]} {
+      continue
+    }
+    set input [[$first findITerm A] getNet]
+    set middle [[$first findITerm Y] getNet]
+    if {$input eq "NULL" || $middle eq "NULL" || [llength [$middle getBTerms]]} {
+      continue
+    }
+    set seconds {}
+    set clean 1
+    foreach iterm [$middle getITerms] {
+      set inst [$iterm getInst]
+      if {$inst eq $first} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {[lsearch -exact $names [$inst getName]] < 0 || ![string match INV* [[$inst getMaster] getName]]
+          || [$output getNet] eq "NULL" || [llength [[$output getNet] getBTerms]]} {
+        set clean 0
+        break
+      }
+      lappend seconds $inst
+    }
+    if {!$clean || ![llength $seconds]} {
+      continue
+    }
+    foreach second $seconds {
+      set output [[$second findITerm Y] getNet]
+      set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      odb::dbInst_destroy $second
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+      }
+      odb::dbNet_destroy $output
+      incr removed
+    }
+    odb::dbInst_destroy $first
+    odb::dbNet_destroy $middle
+    incr removed
+  }
+  return $removed
+}
+
 if {$stage eq "global"} {
   set_global_routing_layer_adjustment $signal_layers $layer_adjustment
   set_global_routing_layer_adjustment $crossing_layer $crossing_adjustment
@@ -61,6 +123,7 @@ if {$stage eq "global"} {
     set_mode $mode
     set_max_transition $global_route_slew_limit [current_design]
   }
+  set kept_buffers [timing_buffers]
   repair_design
   foreach mode {func shift} {
     set_mode $mode
@@ -68,6 +131,24 @@ if {$stage eq "global"} {
     set_case_analysis 0 [get_ports $scan_enable_port]
   }
   set_mode func
+
+  # where the design met setup before and the slew buffers make it miss,
+  # the slew repair also repairs setup, with buffers and inverter pairs
+  # alone: 1,166 of them on one trial placement. Those are taken out again,
+  # and the setup repair below sizes instead
+  set added {}
+  foreach name [timing_buffers] {
+    if {$name ni $kept_buffers} {
+      lappend added $name
+    }
+  }
+  set inverters [remove_inverter_pairs $added]
+  set added [lmap name $added {expr {[$block findInst $name] ne "NULL" ? $name : [continue]}}]
+  set buffers [lmap name $added {expr {[string match INV* [[[$block findInst $name] getMaster] getName]] ? [continue] : $name}}]
+  if {[llength $buffers]} {
+    remove_buffers [get_cells $buffers]
+  }
+  puts "global route: setup repair of the slew repair undone, $inverters inverters and [llength $buffers] buffers taken out"
   lassign [scan_enable_tree $scan_enable_port] enable_nets enable_buffers
   set_dont_touch [get_nets $enable_nets]
   set_dont_touch [get_cells $enable_buffers]
