@@ -5,11 +5,47 @@ The HMU is one hardened block with eight SRAM macros inside. The controller
 top places it as a macro, feeds it the core clock at the southwest corner
 from the controller's spine, and joins its supply at the M9 pins.
 
-Measured figures in this document come from the layout of release 1.1,
+Measured figures in this document come from the layout of release 1.2,
 the run named in the README, and from the sign-off of that layout, whose
-figures are recorded in the run record Release 1.1: power and area
-recovery, except where a table names release 1.0. Each table names the
-corner and the source.
+figures are recorded in the run record Release 1.2: port hold through the
+timing model, layout buffers and hand-off constraints, except where a table
+names an earlier release. Each table names the corner and the source.
+
+Changes from release 1.1 to release 1.2
+---------------------------------------
+
+Release 1.2 changes the layout flow and the hand-off views; the function,
+the RTL, the outline, the pins and the supply pins are those of release
+1.1, and the abstract is unchanged. For the controller top:
+
+* The hand-off constraints are now one file for each mode and corner
+  (``hmu_func_slow.sdc``, ``hmu_func_fast.sdc``, ``hmu_shift_slow.sdc``,
+  ``hmu_shift_fast.sdc`` in place of ``hmu_func.sdc`` and
+  ``hmu_shift.sdc``). Their port budgets name the register that they
+  count from, so a hold check at SS no longer reads the FF arrival.
+* The timing models are re-released (``views/``), and the top has to read
+  the 1.2 models. The least hold slack through the fast model at any port
+  is 13.1 ps at ``scan_in[15:12]`` in shift mode and 13.3 ps at
+  ``desc_valid`` in functional mode (release 1.1: 5.9 ps at
+  ``desc_data``), so the 5 ps that the top had to keep at those ports is
+  no longer needed.
+* The least setup slack through the slow model at any port is 27.7 ps at
+  ``rec_valid`` (release 1.1: 30.4 ps). ``desc_data`` lost 39 ps of setup
+  through the model (301.2 ps against 340.3 ps), which went to its hold.
+* Clock arrivals changed with the smaller macro clock buffers; the table
+  under Clocks gives the 1.2 figures and the table below all three
+  releases:
+
+  ==================  ===========  ===========  ===========
+  figure              release 1.0  release 1.1  release 1.2
+  ==================  ===========  ===========  ===========
+  clk_core mean, SS   298.3 ps     279.0 ps     278.0 ps
+  clk_core mean, FF   191.8 ps     177.0 ps     176.4 ps
+  clk_fabric, SS      124.8 ps     146.3 ps     146.3 ps
+  clk_fabric, FF      75.4 ps      87.9 ps      87.9 ps
+  slowest sink, SS    347.9 ps     338.7 ps     337.0 ps
+  macro to register   73.4 ps      61.3 ps      57.1 ps
+  ==================  ===========  ===========  ===========
 
 Changes from release 1.0 to release 1.1
 ---------------------------------------
@@ -124,14 +160,14 @@ M9       1.6          16.2        vertical    supply pins
 =======  ===========  ==========  ==========  =====================
 
 The specification's limit on static IR drop is 2% per rail, for the top's
-grid and the block together. Sign-off of release 1.1 measured the block's own
+grid and the block together. Sign-off of release 1.2 measured the block's own
 static drop from ideal sources at its M9 pin shapes:
 
 =====  ===============  ===========================================
 rail   block's drop     left to the top's grid up to the M9 pins
 =====  ===============  ===========================================
-VDD    0.95% (6.62 mV)  1.05%
-VSS    0.91% (6.39 mV)  1.09%
+VDD    0.94% (6.61 mV)  1.06%
+VSS    0.91% (6.38 mV)  1.09%
 =====  ===============  ===========================================
 
 The drop is taken at the typical corner's 0.7 V, with each macro at its
@@ -160,31 +196,35 @@ and the skew to 80 ps. The top balances the registers that exchange data
 with the block against the block's mean arrival, because the port budgets
 count from it. The arrivals below are the mean over the block's registers
 from the clock pin, with the derates and with a BUFx4_ASAP7_75t_R driving
-the pin, as sign-off of release 1.1 measured them:
+the pin, as sign-off of release 1.2 measured them:
 
 ==============  =========  =========  =========
 clock           SS         TT         FF
 ==============  =========  =========  =========
-``clk_core``    279.0 ps   213.6 ps   177.0 ps
+``clk_core``    278.0 ps   212.8 ps   176.4 ps
 ``clk_fabric``  146.3 ps   108.4 ps   87.9 ps
 ==============  =========  =========  =========
 
-Sign-off measured 44.2 ps of skew among the registers, and the project's
-clock tree check 338.7 ps of insertion at the slowest ``clk_core`` sink
-with the late derate (both at SS, release 1.1). The eight macros are
+Sign-off measured 44.3 ps of skew among the registers, and the project's
+clock tree check 337.0 ps of insertion at the slowest ``clk_core`` sink
+with the late derate (both at SS, release 1.2). The eight macros are
 clocked about 34 ps ahead of the registers' mean on purpose, which takes
 part of their 50 ps input hold time off the data paths; from the earliest
-macro to the latest register the spread is 61.3 ps. The timing models give
-the top's clock tree builder the block's clock tree paths without the
-derates; the figures below are release 1.0's and were not read again from
-the 1.1 models (rising, 20 ps at the pin, release 1.0):
+macro to the latest register the spread is 57.1 ps. The timing models
+give the top's clock tree builder the block's clock tree paths without the
+derates, read from the released 1.2 models at a rising edge with 20 ps at
+the pin:
 
 ==============  ==================  ==================
 clock           SS, min to max      FF, min to max
 ==============  ==================  ==================
-``clk_core``    237.5 to 312.2 ps   159.3 to 206.8 ps
-``clk_fabric``  109.7 to 126.0 ps   69.2 to 79.7 ps
+``clk_core``    242.5 to 301.8 ps   155.2 to 197.7 ps
+``clk_fabric``  128.4 to 145.8 ps   80.9 to 90.5 ps
 ==============  ==================  ==================
+
+In release 1.0 these were 237.5 to 312.2 ps and 159.3 to 206.8 ps for
+``clk_core`` and 109.7 to 126.0 ps and 69.2 to 79.7 ps for ``clk_fabric``;
+they were not read from the 1.1 models.
 
 Port timing
 -----------
@@ -199,44 +239,63 @@ ports                          clock       budget at the top       delay
 ``scan_*``                     shift       input and output delay  3 ns
 =============================  ==========  ======================  =======
 
-Each budget counts from the clock's mean arrival at the block's registers,
-and the minimum budget at every port is 0 ps. The top drives each input with
-the strength of a BUFx4_ASAP7_75t_R and loads each output with at most 5 fF.
-Descriptors leave from registers, and ``rec_ready`` is registered. The
-descriptor DMA sits across the controller, which the 560 ps output budget
-allows for.
+Each budget counts from the clock's arrival at one register near the mean
+arrival of its clock (the hand-off constraints name it), and the minimum
+budget at every port is 0 ps. The top drives each input with the strength
+of a BUFx4_ASAP7_75t_R and loads each output with at most 5 fF. Descriptors
+leave from registers, and ``rec_ready`` is registered. The descriptor DMA
+sits across the controller, which the 560 ps output budget allows for.
 
 The slacks below are what the block leaves at each port within these
 budgets, timed by the router on the routed database with the sign-off
-extraction (``make views_readback``, release 1.1), worst of each group.
-Hold is shown at FF, where it is least. The last two columns time the
-timing model in place of the block with the same budgets; at the outputs
-the model reads less, because it lacks the common-path credit between the
-launching register and the register that the budgets count from, and
-because the top derates the whole clock-to-output arc as a cell. The model
-is what the top sees, so its figures are the ones to keep.
+extraction (``make views_readback``, release 1.2), worst of each group.
+The hand-off constraints give the same slack as the working constraints
+at every port, to 0.00 ps. The model columns time the timing model in place
+of the block with the same budgets, the reference register's arrival at the
+model's corner taken as a number; at the outputs the model reads less,
+because it lacks the common-path credit between the launching register and
+the reference register, and because the top derates the whole
+clock-to-output arc as a cell. The model is what the top sees, so since
+release 1.2 the flow's hold repair times the outputs that way (against the
+clock edge, with the late arrival of the reference register at FF), and
+keeps 12 ps at every port.
+
+Functional mode:
 
 =============================  ==========  ========  ==========  ========
 ports                          setup, SS   hold, FF  setup, SS   hold, FF
                                block       block     model       model
 =============================  ==========  ========  ==========  ========
-``rec_data``                   313.7 ps    10.2 ps   313.9 ps    9.9 ps
-``rec_valid``                  30.3 ps     19.9 ps   30.4 ps     19.6 ps
-``rec_ready``                  401.3 ps    27.4 ps   385.1 ps    19.1 ps
-``desc_ready``                 163.7 ps    20.3 ps   163.8 ps    20.4 ps
-``desc_valid``                 435.1 ps    40.7 ps   383.7 ps    11.8 ps
-``desc_data``                  391.2 ps    34.6 ps   340.3 ps    5.9 ps
-``scan_out``, core             328.3 ps    none      324.5 ps    none
-``scan_out``, fabric           522.4 ps    none      520.3 ps    none
+``rec_data``                   311.7 ps    14.5 ps   311.9 ps    14.2 ps
+``rec_valid``                  27.5 ps     19.5 ps   27.7 ps     19.2 ps
+``rec_ready``                  401.2 ps    27.4 ps   385.0 ps    19.1 ps
+``desc_ready``                 147.1 ps    25.3 ps   147.2 ps    25.4 ps
+``desc_valid``                 441.7 ps    42.2 ps   381.7 ps    13.3 ps
+``desc_data``                  345.9 ps    50.9 ps   301.2 ps    22.1 ps
 =============================  ==========  ========  ==========  ========
 
+Shift mode (setup against the 10 ns shift clock):
+
+=============================  ==========  ========  ==========  ========
+ports                          setup, SS   hold, FF  setup, SS   hold, FF
+                               block       block     model       model
+=============================  ==========  ========  ==========  ========
+``scan_in[11:0]``              6,582.9 ps  23.2 ps   6,580.6 ps  23.0 ps
+``scan_out[11:0]``             6,551.5 ps  30.4 ps   6,531.1 ps  18.7 ps
+``scan_in[15:12]``             6,757.8 ps  12.9 ps   6,757.4 ps  13.1 ps
+``scan_out[15:12]``            6,635.2 ps  56.4 ps   6,617.9 ps  47.4 ps
+=============================  ==========  ========  ==========  ========
+
+In release 1.1 the functional hold slack through the fast model was 5.9 ps
+at ``desc_data``, 11.8 ps at ``desc_valid`` and 9.9 ps at ``rec_data``;
+shift mode was not read back through the models before release 1.2.
+
 The sign-off timer, with the working constraints, reads the block's worst
-setup slack as 26.0 ps at SS and its worst hold slack as 4.2 ps at FF
-(release 1.1; 45.1 and 12.4 ps in release 1.0).
-Flat timing at the top can take 4 to 6 ps of hold inside a block, so
-``desc_data`` through the model and the record inputs leave the least room.
-In functional mode the scan ports are bounded to 1 ns and have no hold
-check.
+setup slack as 25.2 ps at SS and its worst hold slack as 4.2 ps at FF
+(release 1.2; 26.0 and 4.2 ps in release 1.1). Flat timing at the top can
+take 4 to 6 ps of hold inside a block; every port keeps more than 10 ps
+through the fast model. In functional mode the scan ports are bounded to
+1 ns and have no hold check.
 
 Resets
 ------
@@ -298,9 +357,10 @@ cycles.
 ``scan_en`` is 1 while the chains shift and must be 0 in functional mode. It
 selects the scan input of every flop, holds the clock gates open through
 their test inputs and holds the memories disabled, so that shift leaves
-their contents intact. It drives a tree of 539 buffers, one leaf for every
-30 enable pins, and the slow model asks for 845.6 ps of setup and the
-fast model for 47.8 ps of hold against ``clk_core`` (release 1.1).
+their contents intact. It drives a tree of 518 buffers, one leaf for every
+30 enable pins, and the slow model asks for 828.7 ps of setup and the
+fast model for 37.9 ps of hold against ``clk_core`` (release 1.2, with
+20 ps transitions at both pins).
 ``scan_en`` must therefore change only under the 10 ns shift clock, and
 never within a functional cycle.
 
@@ -337,10 +397,14 @@ be read or lacks a section.
      - parasitics of every signal net
      - SS, TT, FF
      - the platform's extraction rules, one set for all three corners
-   * - ``hmu_func.sdc``, ``hmu_shift.sdc``
+   * - ``hmu_func_slow.sdc``, ``hmu_shift_slow.sdc``
      - constraints of each mode in standard commands
-     - setup at SS, hold at FF
-     - the working constraints and the clock arrivals
+     - SS, setup and hold
+     - the working constraints and the reference register at SS
+   * - ``hmu_func_fast.sdc``, ``hmu_shift_fast.sdc``
+     - constraints of each mode in standard commands
+     - FF, setup and hold
+     - the working constraints and the reference register at FF
    * - ``hmu.lef``
      - abstract
      - none
@@ -368,17 +432,21 @@ value of ``scan_en``, the derates (cells 1.11 and 0.89, wires 1.05 and 0.95,
 macros 1.16 and 0.84), the 80 ps data and 50 ps clock transition limits, the
 drivers and loads, the port budgets, and the bounds on the crossings and
 reset pins, each with its reason. They name the block's ports and cells, so
-at the top they apply to the block's instance. The port budgets are numbers:
-each is the budget plus or minus the arrival at the register that the
-working constraints count from, taken late or early as the check needs. The
-maximum figures use the arrival at SS and the minimum figures the arrival
-at FF, so a hold check at SS with these files reads the fast arrival and
-is pessimistic by the difference: on an earlier layout the record inputs
-then missed hold at SS by up to 13.5 ps in functional mode and ``scan_in``
-by up to 32.5 ps in shift mode, which are no real misses. The top should
-judge hold at FF with these files, or time hold at SS with the slow
-arrivals of the clock table above. This check was not repeated on the
-layout of release 1.0.
+at the top they apply to the block's instance. Each mode has one file for
+each corner, and a check at a corner must read that corner's file. The port
+budgets count from the clock arrival at one register near the clock's mean
+arrival, named with ``-reference_pin``, so the timer reads that register's
+arrival at the corner being timed, with the clock path's derates and the
+common-path credit between it and the register at the port. The working
+constraints pick that register at each corner anew, and the pick differs
+between SS and FF, hence the two files. Each file's comments give the
+register's early and late arrival at its corner.
+
+``make views_readback`` times the routed block under every hand-off file
+and under the working constraints, in both modes at SS and FF, and fails if
+any port's setup or hold slack differs by more than 1 ps (release 1.2:
+0.00 ps at all 568 port checks of each corner); a spoiled copy of a file
+must make it fail (``make test_views_readback``).
 
 The timing models are written one corner to a session, from the functional
 constraints without their driving-cell lines, so that no driver delay is
@@ -401,8 +469,14 @@ area is the block's outline. Figures of paths through the macros rest on the
 macros' typical-only views and are estimates, at both corners.
 
 Timed in place of the block with the budgets of the hand-off constraints,
-the models reproduce the block's own slacks at the inputs within 0.3 ps.
-At the outputs they read 1 to 30 ps less, for the reasons given under port
-timing. The least is the hold slack of ``desc_data`` at FF, 5.9 ps
-through the model against 34.6 ps in the block, both timed by the
-router (release 1.1; release 1.0: ``desc_data``, 12.7 ps against 43.1 ps).
+the models reproduce the block's own slacks at the inputs within 2.3 ps
+(the most at the core scan inputs' setup in shift mode).
+At the outputs they read 3 to 60 ps less, for the reasons given under port
+timing. The least hold slack through the fast model is 13.1 ps at
+``scan_in[15:12]`` in shift mode, and in functional mode 13.3 ps at
+``desc_valid`` against 42.2 ps in the block, both timed by the router
+(release 1.2; release 1.1: ``desc_data``, 5.9 ps against 34.6 ps). At the
+top, with the model in place of the block, the port budgets become numbers:
+each file's comments give the reference register's early and late arrival
+at its corner, to be added to an input's budget (late for setup, early for
+hold) or taken from an output's (early for setup, late for hold).

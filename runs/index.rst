@@ -107,3 +107,14 @@ placement overflow before routing and the global-route overflow after it.
      - n/a
      - 0
      - 8,178 cells, 27,413 core
+   * - :doc:`2026-12-23-release-1.2`
+     - fe9d12e (record run), trials from b3422e8
+     - sign-off, record
+     - 41,807
+     - +25.2
+     - 0
+     - n/a
+     - +4.2
+     - n/a
+     - 0
+     - 8,156 cells, 27,413 core

@@ -16,106 +16,120 @@ enable buffers grey, macros light grey.
 
 ## Status
 
-**Release 1.1** is commit d0b4a25, tagged `v1.1`. `make signoff
-SIGNOFF_FLAGS=--release` on a clean clone of that commit, with an empty
-home folder, rebuilt the block from synthesis to GDS and its views (the DEF
-equal byte for byte to the record run's) and gave **SIGNOFF PASS** (31
-passed, the record's 17 figures included; frozen, antenna and levels not
-applicable), with all 8 own checks passing. Commits after it change only the
-README and `runs/`. It keeps the RTL, outline,
-pins, supply pins and testbench of release 1.0 and recovers area and power
-in synthesis and layout: synthesis infers clock gates, placement sizes
-drivers before it buffers, hold repair pads only the ends that miss, and the
-clock tree is rebalanced (`runs/2026-12-23-release-1.1.rst`). Its release
-run is described there. The record run (`make signoff
-SIGNOFF_FLAGS=--record`) in the working checkout of commit 16e55b6 gave
-**SIGNOFF PASS** (30 passed; frozen, antenna and levels not applicable),
-with all 8 own checks passing; the figures below come from it. Two targets
-of the release are missed and stand in `signoff/pending`: the buffers added
-by layout and the hold slack at the ports through the timing model.
+Releases are named by their commit; the history carries no tags.
 
-**Release 1.0** is commit 1dc8661, tagged `v1.0`, signed off by `make
-signoff SIGNOFF_FLAGS=--release` on a clean clone of that commit
-(`runs/2026-12-23-release.rst`). It stays buildable from its own commit:
-`git checkout v1.0 && make signoff` rebuilds it from synthesis, with the
-tools' versions in `tools/README.rst`.
-
-Targets of release 1.1, against release 1.0 on the same workload, corner
-and outline:
-
-| figure | target | release 1.0 (1dc8661) | release 1.1 (16e55b6) |
+| release | commit | verdict of its release run on a clean clone | record |
 |---|---|---|---|
-| buffers added by layout: slew, load and fanout repair + planned fanout trees + timing repair + hold | <= 6,500 | 12,931 (9,668 + 0 + 98 + 3,165) | 6,833 (5,044 + 21 + 577 + 1,191): **missed**, pending |
-| standard-cell power at the workload, TT (power_mw - macro_power_mw) | <= 5.9 mW | 7.36 mW | 5.89 mW |
-| slowest clk_core sink, SS, late derate (own clock tree check) | <= 340 ps | 347.9 ps | 338.7 ps |
-| earliest macro to latest register (own clock tree check) | <= 70 ps | 73.4 ps | 61.3 ps |
-| hold slack at every port, FF, through the timing model | >= 10 ps | 12.7 ps | 5.9 ps at desc_data, 9.9 ps at rec_data: **missed**, pending |
+| 1.2 | this commit (release candidate) | release run pending | `runs/2026-12-23-release-1.2.rst` |
+| 1.1 | d0b4a25 | **SIGNOFF PASS** (31 passed), all 8 own checks passing | `runs/2026-12-23-release-1.1.rst` |
+| 1.0 | 1dc8661 | **SIGNOFF PASS** | `runs/2026-12-23-release.rst` |
+
+**Release 1.2** keeps the RTL, outline, pins, supply pins and testbench of
+release 1.1 and changes the layout flow and the hand-off views: hold repair
+times the output ports as the controller top sees them through the timing
+model, setup repair on global routes sizes before it buffers, the slew
+repair there leaves the last few picoseconds to the routed repair, the
+macros' clock buffers are smaller, and the hand-off constraints have a file
+for each mode and corner. The record run (`make signoff
+SIGNOFF_FLAGS=--record`) in the working checkout of commit fe9d12e gave
+**SIGNOFF PASS** (30 passed; frozen, antenna, levels and record not applicable), with all 9 own checks passing; the
+figures below come from it and from `make views_readback` and
+`make cell_classes` on the same layout.
+
+Each release rebuilds from a clean clone of its commit. With the tools of
+`tools/README.rst` and the `signoff` command installed:
+
+    git clone <repository> lisle-hmu
+    cd lisle-hmu
+    git checkout d0b4a25      # release 1.1; release 1.0: 1dc8661
+    make signoff
+
+`make signoff` runs synthesis, the layout, the views, the sign-off command
+and the own checks (`SIGNOFF_FLAGS=--release` adds the release bar, which
+also compares the project with the locked limits beside the clone). The
+checkouts of d0b4a25 and 1dc8661 were tried this way in a clean clone with
+an empty home folder up to `make place`, which gave the placements of
+those releases byte for byte (d0b4a25) and ran through placement without an error for 1dc8661, whose placement was not compared with release 1.0's, since that build folder was lost with an earlier machine; their full `make signoff`
+is described in their own run records. The READMEs of those commits name
+tags `v1.0` and `v1.1`, which were never pushed: use the commits.
+
+Targets of release 1.2, against the earlier releases on the same workload,
+corner and outline:
+
+| figure | target | release 1.0 (1dc8661) | release 1.1 (d0b4a25) | release 1.2 |
+|---|---|---|---|---|
+| hold slack at every port, FF, through the fast timing model, both modes | >= 10 ps | 12.7 ps | 5.9 ps (desc_data) | 13.1 ps (scan_in[12-15], shift) |
+| setup slack at every port, SS, through the slow timing model | >= 20 ps | not measured | 30.4 ps (rec_valid) | 27.7 ps (rec_valid) |
+| buffers added by layout: slew, load and fanout repair + planned fanout trees + timing repair + hold | <= 6,500 | 12,931 (9,668 + 0 + 98 + 3,165) | 6,833 (5,044 + 21 + 577 + 1,191) | 6,219 (5,031 + 21 + 0 + 1,167) |
+| standard-cell power at the workload, TT (power_mw - macro_power_mw) | <= 5.9 mW | 7.36 mW | 5.89 mW | 5.83 mW |
+| slowest clk_core sink, SS, late derate (own clock tree check) | <= 340 ps | 347.9 ps | 338.7 ps | 337.0 ps |
+| earliest macro to latest register (own clock tree check) | <= 70 ps | 73.4 ps | 61.3 ps | 57.1 ps |
+| hand-off constraints against the working ones, every port, SS and FF, both modes | within 1 ps | not measured | not measured | 0.00 ps |
+
+Release 1.1 missed the first and third of these, and release 1.0 the third,
+fourth, fifth and sixth. On one more placement of the release flow (density
+0.52 in place of 0.50, trial p5 in the run record) the buffers added by
+layout were 6,297 (4,997 + 21 + 42 + 1,237).
 
 Power by group from the sign-off power run, in mW:
 
-| group | release 1.0 | release 1.1 |
-|---|---|---|
-| clock network | 2.49 | 2.61 |
-| sequential | 3.33 | 2.11 |
-| combinational | 1.54 | 1.18 |
-| leakage (within the groups above and the macros) | 1.15 | 1.12 (macros 1.03) |
-| macros | 42.35 | 42.36 |
-| total | 49.71 | 48.25 |
+| group | release 1.0 | release 1.1 | release 1.2 |
+|---|---|---|---|
+| clock network | 2.49 | 2.61 | 2.55 |
+| sequential | 3.33 | 2.11 | 2.12 |
+| combinational | 1.54 | 1.18 | 1.17 |
+| leakage (within the groups above and the macros) | 1.15 | 1.12 (macros 1.03) | 1.13 (macros 1.03) |
+| macros | 42.35 | 42.36 | 42.36 |
+| total | 49.71 | 48.25 | 48.19 |
 
-Every other row of the table below, for both releases:
+Every other row of the table below, for all three releases:
 
-| target | limit | release 1.0 (1dc8661) | release 1.1 (16e55b6) | source |
-|---|---|---|---|---|
-| setup slack, SS, derated, both modes | >= 0 | +45.1 ps | +26.0 ps | sign-off |
-| hold slack, FF, both modes | >= 0 | +12.4 ps | +4.2 ps | sign-off |
-| hold slack at the ports, FF | >= 10 ps | +18.6 ps (block), +12.7 ps (model) | +10.2 ps (block), +5.9 ps (model) | views read-back |
-| clk_core insertion, mean at SS / slowest sink | <= 350 ps | 298.3 ps / 347.9 ps | 279.0 ps / 338.7 ps | sign-off / own clock tree check |
-| clock skew, registers / with the macros' lead | <= 80 ps | 19.1 ps / 73.4 ps | 44.2 ps / 61.3 ps | sign-off / own clock tree check |
-| clock slew / data slew | <= 50 / 80 ps | 30.2 ps / 75.4 ps | 31.9 ps / 72.3 ps | sign-off |
-| trunk wire below M6 | none outside pin access | none | none | own clock layer check |
-| IR drop per rail | <= 2% | 0.95% VDD, 0.92% VSS | 0.95% VDD, 0.91% VSS | sign-off |
-| router markers, DRC, LVS | 0 | 0, 0, pass | 0, 0, pass | sign-off |
-| updates per 1,000 core cycles | >= 990 | 998.8 | 998.8 | sign-off bench |
-| line / branch coverage | >= 90% | 99.8% / 99.3% | 99.8% / 99.3% | sign-off |
-| mutants caught, all / control | 85% / 70% | 93.3% / 100% | 93.3% / 100% | sign-off |
-| planted faults caught | 3 of 3 | 3 of 3 | 3 of 3 | sign-off |
-| die area | <= 28,900 um2 | 28,871 um2 | 28,871 um2 | sign-off, floorplan check |
-| placed cells | about 50,000 | 50,441 | 42,352 | sign-off |
-| SLVT share | <= 35% | 7.0% | 3.2% | own check, final netlist |
-| power, workload at TT | none | 49.7 mW, 42.4 of it macros | 48.3 mW, 42.4 of it macros | sign-off |
+| target | limit | release 1.0 | release 1.1 | release 1.2 | source |
+|---|---|---|---|---|---|
+| setup slack, SS, derated, both modes | >= 0 | +45.1 ps | +26.0 ps | +25.2 ps | sign-off |
+| hold slack, FF, both modes | >= 0 | +12.4 ps | +4.2 ps | +4.2 ps | sign-off |
+| hold slack at the ports, FF, in the block | >= 10 ps | +18.6 ps | +10.2 ps | +12.9 ps | views read-back |
+| clk_core insertion, mean at SS / slowest sink | <= 350 ps | 298.3 ps / 347.9 ps | 279.0 ps / 338.7 ps | 278.0 ps / 337.0 ps | sign-off / own clock tree check |
+| clock skew, registers / with the macros' lead | <= 80 ps | 19.1 ps / 73.4 ps | 44.2 ps / 61.3 ps | 44.3 ps / 57.1 ps | sign-off / own clock tree check |
+| clock slew / data slew | <= 50 / 80 ps | 30.2 ps / 75.4 ps | 31.9 ps / 72.3 ps | 29.3 ps / 76.1 ps | sign-off |
+| trunk wire below M6 | none outside pin access | none | none | none | own clock layer check |
+| IR drop per rail | <= 2% | 0.95% VDD, 0.92% VSS | 0.95% VDD, 0.91% VSS | 0.94% VDD, 0.91% VSS | sign-off |
+| router markers, DRC, LVS | 0 | 0, 0, pass | 0, 0, pass | 0, 0, pass | sign-off |
+| updates per 1,000 core cycles | >= 990 | 998.8 | 998.8 | 998.8 | sign-off bench |
+| line / branch coverage | >= 90% | 99.8% / 99.3% | 99.8% / 99.3% | 99.8% / 99.3% | sign-off |
+| mutants caught, all / control | 85% / 70% | 93.3% / 100% | 93.3% / 100% | 93.3% / 100% | sign-off |
+| planted faults caught | 3 of 3 | 3 of 3 | 3 of 3 | 3 of 3 | sign-off |
+| die area | <= 28,900 um2 | 28,871 um2 | 28,871 um2 | 28,871 um2 | sign-off, floorplan check |
+| placed cells | about 50,000 | 50,441 | 42,352 | 41,807 | sign-off |
+| SLVT share | <= 35% | 7.0% | 3.2% | 3.2% | own check, final netlist |
+| power, workload at TT | none | 49.7 mW, 42.4 of it macros | 48.3 mW, 42.4 of it macros | 48.2 mW, 42.4 of it macros | sign-off |
 
 The macros have a typical view only, so every figure through them (power,
 drop, macro paths) is an estimate; the kit has no layout for the macros,
 which stay empty in the GDS. Two mutants survive and are argued in the
-specification. Open in 1.1: the hold slack at the ports through the fast
-timing model is 5.9 ps at `desc_data` and 9.9 ps at `rec_data`, under the
-10 ps that the top's flat timing needs, though the block itself keeps 34.6
-and 10.2 ps there (the model lacks the common-path credit at the outputs);
-the top should time hold at those ports flat or add 5 ps of its own until a
-later release sets the port margin from the model's figure. The buffers added by layout, 6,833 against
-the target of 6,500, stand in `signoff/pending`; three trial layouts of the
-same flow reached 6,278 to 6,337 before the fixes of the scan enables and
-of one output port moved the placement, and the repairs' counts spread that
-much from one placement to the next (the run record gives each trial). The
-count of macro accesses per record and per
-sweep word, which could show needless macro reads or writes, was not made,
-so the macros' power is unchanged; the flow's hold margin of 5 ps covers 99%
-of the ends in each class of the measured comparison with sign-off but not
-the worst end (11.9 ps); the hand-off constraints carry hold budgets at the
-FF arrival, which reads pessimistic for a hold check at SS (see
-`doc/integration.rst`).
+specification. Open in 1.2: the 607 single-load nets to the macros' write-data pins were not placed
+by their pins, so slew repair stays the largest class of added buffers
+(5,031); sign-off's worst data slew rose from 72.3 to 76.1 ps, since the
+slew repair on global routes now works to 84 ps and leaves the rest to the
+routed repair; the comparison of the flow's hold with sign-off's (1.1: one
+end 11.9 ps better in the flow) was not repeated on this layout; and the
+count of macro accesses per record and per sweep word was not made, so the
+macros' power is unchanged.
 
 **RTL freeze** is declared at the RTL of commit 802d357, with the outline
 of 189.59 x 152.28 um frozen in the floorplan settings. Since then the RTL
 has changed only in assertions and in naming the macro enables, for the
-reasons given in the commits that changed it; release 1.1 changes no RTL.
+reasons given in the commits that changed it; releases 1.1 and 1.2 change
+no RTL.
 
 ## Hand-off views
 
 `make views` writes into `build/views`: `hmu.gds`, `hmu.v` (final netlist,
 scan stitched, no supplies), `hmu_lvs.v` (with supplies, fill and taps),
-`hmu_SS.spef`, `hmu_TT.spef`, `hmu_FF.spef`, `hmu_func.sdc`,
-`hmu_shift.sdc`, `hmu.lef`, `hmu_slow.lib` and `hmu_fast.lib`. The abstract
+`hmu_SS.spef`, `hmu_TT.spef`, `hmu_FF.spef`, the constraints of each mode
+at each corner (`hmu_func_slow.sdc`, `hmu_func_fast.sdc`,
+`hmu_shift_slow.sdc`, `hmu_shift_fast.sdc`), `hmu.lef`, `hmu_slow.lib`
+and `hmu_fast.lib`. The abstract
 and the two timing models are also committed under `views/` as released
 views, and sign-off compares them with each rebuild. `doc/integration.rst`
 gives the pin map, supplies, clocks, port timing, resets, scan chains and
