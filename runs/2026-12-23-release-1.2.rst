@@ -223,9 +223,41 @@ margin of -1 still buffered 419. The slew repair's limit was compared at
 84 and 88 ps on trial b's tree database: 437 and 427 buffers against 797
 at 80 ps.
 
-On trial p5 the equivalence check of its final netlist, whose inverter
-pairs the flow took out, was still running when this record was written;
-its result is given under the release run.
+On trial p5, whose inverter pairs the flow took out, the sign-off
+command's equivalence check (``signoff run --only equiv``) proved its final
+netlist equal to the synthesized one: 66 of 66 outputs, the next states,
+clocks and resets of all 10,045 registers and 856 of 856 macro inputs,
+with ``scan_en`` at 0. The project's own ``make equiv`` on that final
+netlist ended inconclusive after 660 s (exit 2, 685 registers without a
+partner). That recipe pairs the registers of the synthesized and placed
+netlists with the RTL's and was not made for a final netlist with its
+clock gate copies; its result is no proof either way.
+
+Hold of the flow against sign-off
+---------------------------------
+
+``scripts/hold_endpoints.tcl`` on the release layout and
+``scripts/hold_compare.py`` against the record run's sign-off timing, over
+the ends with under 50 ps of hold at sign-off (flow minus sign-off, ps;
+above 0 the flow is optimistic):
+
+===========  ===========  ======  ======  ======  ======  ======
+mode         class        ends    median  p95     p99     max
+===========  ===========  ======  ======  ======  ======  ======
+func         flop data    6,711   0.78    1.97    2.63    3.91
+func         macro input  778     -2.44   2.20    2.65    3.60
+func         scan input   10,008  0.29    0.76    1.22    2.96
+func         other        1       2.19    2.19    2.19    2.19
+func         port         1       -15.99  -15.99  -15.99  -15.99
+shift        flop data    6,002   0.65    2.02    2.64    3.91
+shift        macro input  771     -2.49   2.17    2.65    3.60
+shift        scan input   10,024  0.29    0.76    1.24    2.96
+shift        other        1       2.19    2.19    2.19    2.19
+===========  ===========  ======  ======  ======  ======  ======
+
+The flow's 5 ps hold margin covers every end of this layout (1.1, on trial
+x3: 11.9 ps at one flop data end). In shift mode 8 macro enables are timed
+by the flow and not by sign-off.
 
 Record run
 ----------
@@ -253,15 +285,33 @@ drop of 0.94% on VDD and 0.91% on VSS.
 Release run
 -----------
 
-The release run on a clean clone of the release commit follows this record; its result is added here once it has run.
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit
+ad95c0b, with the locked limits beside the clone and an empty home folder,
+rebuilt the block from synthesis through the ECO stage to the GDS (its DEF
+equal byte for byte to the record run's), wrote the views (the released
+models and abstract equal to the rebuilt ones), ran the sign-off command
+with its release bar and then the own checks, and ended with exit 0. Each
+own check passed and each rejected case failed as it must. Its last lines:
+
+::
+
+   PASS  mutants      2 of 2 items passed, 1566 s
+   PASS  gatesim      24 of 24 items passed, 1631 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 55 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS hmu: 31 passed; not applicable: frozen, antenna, levels
+   9 passed, 0 failed
+   sign-off command: SIGNOFF PASS hmu: 31 passed; not applicable: frozen, antenna, levels (exit 0)
 
 Not run
 -------
 
-The hold comparison of the flow against sign-off was not repeated on this
-layout. The count of macro accesses per record and per sweep word was not
+The count of macro accesses per record and per sweep word was not
 made. During each hold repair the router warns that an output's minimum
-budget lies over its maximum (STA-3438), because the maximum stays on the
-reference register and the minimum is a number; the warning was read and
-left, since the budgets are set back before any figure above is taken.
+budget lies over its maximum (STA-3438); there the minimum budgets count
+from the clock edge and the maximum ones from the reference register. The
+warning was read and left, since the budgets are set back before any
+figure above is taken, and the read-back through the models confirms the
+ports' hold.
 Nothing was run on silicon.

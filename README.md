@@ -10,9 +10,10 @@ corner (0.63 V, 100 C) with the end-of-life derates of a ten-year part.
 ![placed layout, cells coloured by unit](doc/placed.png)
 
 The picture is made by `flow/picture.py` (`make picture`) from the placed
-design of release 1.1: table banks red, relink unit green, selector yellow,
-ingress blue, registers, egress and epoch purple, repair, clock and scan
-enable buffers grey, macros light grey.
+design of release 1.2, whose placement is that of release 1.1 byte for byte:
+table banks red, relink unit green, selector yellow, ingress blue,
+registers, egress and epoch purple, repair, clock and scan enable buffers
+grey, macros light grey.
 
 ## Status
 
@@ -20,7 +21,7 @@ Releases are named by their commit; the history carries no tags.
 
 | release | commit | verdict of its release run on a clean clone | record |
 |---|---|---|---|
-| 1.2 | this commit (release candidate) | release run pending | `runs/2026-12-23-release-1.2.rst` |
+| 1.2 | ad95c0b | **SIGNOFF PASS** (31 passed), all 9 own checks passing | `runs/2026-12-23-release-1.2.rst` |
 | 1.1 | d0b4a25 | **SIGNOFF PASS** (31 passed), all 8 own checks passing | `runs/2026-12-23-release-1.1.rst` |
 | 1.0 | 1dc8661 | **SIGNOFF PASS** | `runs/2026-12-23-release.rst` |
 
@@ -30,33 +31,42 @@ times the output ports as the controller top sees them through the timing
 model, setup repair on global routes sizes before it buffers, the slew
 repair there leaves the last few picoseconds to the routed repair, the
 macros' clock buffers are smaller, and the hand-off constraints have a file
-for each mode and corner. The record run (`make signoff
-SIGNOFF_FLAGS=--record`) in the working checkout of commit fe9d12e gave
-**SIGNOFF PASS** (30 passed; frozen, antenna, levels and record not applicable), with all 9 own checks passing; the
-figures below come from it and from `make views_readback` and
-`make cell_classes` on the same layout.
+for each mode and corner. `make signoff SIGNOFF_FLAGS=--release` on a clean
+clone of commit ad95c0b, with an empty home folder, rebuilt the block from
+synthesis to GDS and its views (the DEF equal byte for byte to the record
+run's, the released models and abstract equal to the rebuilt ones) and gave
+**SIGNOFF PASS** (31 passed, the record's 17 figures included; frozen,
+antenna and levels not applicable), with all 9 own checks passing. The
+record run (`make signoff SIGNOFF_FLAGS=--record`) in the working checkout
+of commit fe9d12e gave **SIGNOFF PASS** (30 passed; frozen, antenna, levels
+and record not applicable), with all 9 own checks passing; the figures below
+come from it and from `make views_readback` and `make cell_classes` on the
+same layout. Commits after ad95c0b change only the README, its layout
+picture and `runs/`.
 
 Each release rebuilds from a clean clone of its commit. With the tools of
 `tools/README.rst` and the `signoff` command installed:
 
     git clone <repository> lisle-hmu
     cd lisle-hmu
-    git checkout d0b4a25      # release 1.1; release 1.0: 1dc8661
+    git checkout ad95c0b        # 1.1: d0b4a25, 1.0: 1dc8661
     make signoff
 
 `make signoff` runs synthesis, the layout, the views, the sign-off command
 and the own checks (`SIGNOFF_FLAGS=--release` adds the release bar, which
 also compares the project with the locked limits beside the clone). The
-checkouts of d0b4a25 and 1dc8661 were tried this way in a clean clone with
-an empty home folder up to `make place`, which gave the placements of
-those releases byte for byte (d0b4a25) and ran through placement without an error for 1dc8661, whose placement was not compared with release 1.0's, since that build folder was lost with an earlier machine; their full `make signoff`
-is described in their own run records. The READMEs of those commits name
-tags `v1.0` and `v1.1`, which were never pushed: use the commits.
+checkouts of d0b4a25 and 1dc8661 were tried this way in clean clones with an
+empty home folder up to `make place`: d0b4a25 gave the placement of release
+1.1 byte for byte, and 1dc8661 ran through placement without an error,
+though its placement could not be compared with release 1.0's, whose build
+folder was lost with an earlier machine. Their full `make signoff` is
+described in their own run records. The READMEs of those two commits name
+tags `v1.0` and `v1.1`, which never landed, so use the commits.
 
 Targets of release 1.2, against the earlier releases on the same workload,
 corner and outline:
 
-| figure | target | release 1.0 (1dc8661) | release 1.1 (d0b4a25) | release 1.2 |
+| figure | target | release 1.0 (1dc8661) | release 1.1 (d0b4a25) | release 1.2 (ad95c0b) |
 |---|---|---|---|---|
 | hold slack at every port, FF, through the fast timing model, both modes | >= 10 ps | 12.7 ps | 5.9 ps (desc_data) | 13.1 ps (scan_in[12-15], shift) |
 | setup slack at every port, SS, through the slow timing model | >= 20 ps | not measured | 30.4 ps (rec_valid) | 27.7 ps (rec_valid) |
@@ -69,7 +79,9 @@ corner and outline:
 Release 1.1 missed the first and third of these, and release 1.0 the third,
 fourth, fifth and sixth. On one more placement of the release flow (density
 0.52 in place of 0.50, trial p5 in the run record) the buffers added by
-layout were 6,297 (4,997 + 21 + 42 + 1,237).
+layout were 6,297 (4,997 + 21 + 42 + 1,237); its first run (p3) reached
+7,418, before the flow took out the setup buffering that the slew repair
+on global routes does on its own.
 
 Power by group from the sign-off power run, in mW:
 
@@ -107,14 +119,15 @@ Every other row of the table below, for all three releases:
 The macros have a typical view only, so every figure through them (power,
 drop, macro paths) is an estimate; the kit has no layout for the macros,
 which stay empty in the GDS. Two mutants survive and are argued in the
-specification. Open in 1.2: the 607 single-load nets to the macros' write-data pins were not placed
-by their pins, so slew repair stays the largest class of added buffers
-(5,031); sign-off's worst data slew rose from 72.3 to 76.1 ps, since the
-slew repair on global routes now works to 84 ps and leaves the rest to the
-routed repair; the comparison of the flow's hold with sign-off's (1.1: one
-end 11.9 ps better in the flow) was not repeated on this layout; and the
-count of macro accesses per record and per sweep word was not made, so the
-macros' power is unchanged.
+specification. Open in 1.2: the 607 single-load nets to the macros'
+write-data pins were not placed by their pins, so slew repair stays the
+largest class of added buffers (5,031); sign-off's worst data slew rose from
+72.3 to 76.1 ps, since the slew repair on global routes now works to 84 ps
+and leaves the rest to the routed repair; and the count of macro accesses
+per record and per sweep word was not made, so the macros' power is
+unchanged. The flow's hold margin of 5 ps now covers every end: on the
+release layout the flow's hold lay at most 3.9 ps above sign-off's at any
+end under 50 ps (1.1: 11.9 ps at one end).
 
 **RTL freeze** is declared at the RTL of commit 802d357, with the outline
 of 189.59 x 152.28 um frozen in the floorplan settings. Since then the RTL
