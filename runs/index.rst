@@ -108,7 +108,7 @@ placement overflow before routing and the global-route overflow after it.
      - 0
      - 8,178 cells, 27,413 core
    * - :doc:`2026-12-23-release-1.2`
-     - fe9d12e (record run), trials from b3422e8
+     - fe9d12e (record run), ad95c0b (clean clone, release bar), trials from b3422e8
      - sign-off, record
      - 41,807
      - +25.2
