@@ -59,7 +59,9 @@ a second reading of the plan.
      - A walk stops when a back link fails, steps over an entry whose queue
        field names another queue, and a list refuses an index it holds.
        Marks are sent only after both walks end.
-     - descriptor check in every run, ``review_epochs`` sub-test DR-5
+     - descriptor check in every run, ``review_epochs`` seed 10, sub-test
+       DR-5, and ``backpressure`` seed 6, sub-test of pages found again
+       while their descriptors wait, both with lists of 32
    * - DR-6
      - With C4 held, the read of the next record came out of the macro with
        no flop free to take it, and the record took a false hit.
@@ -132,7 +134,8 @@ a second reading of the plan.
      - A chosen entry is parked and unlinked by a mark after the walks. A
        parked entry is never walked, and its next record clears the mark and
        appends it again.
-     - ``review_epochs``, sub-test R2-1: 100 cold pages over four epochs
+     - ``review_epochs`` seed 10, sub-test R2-1: 192 cold pages, six lists
+       of 32, over seven epochs
    * - R2-2
      - A fabric reset alone cleared the write pointer, and three Gray bits
        changed at once, so the core side could see a false fill and replay
@@ -173,7 +176,8 @@ a second reading of the plan.
      - ``desc_ready`` loads only the output register and clears two holding
        registers, one for responses and one for candidates, so a response
        still passes every candidate but the one at the output.
-     - ``backpressure``, first placement
+     - ``backpressure`` seed 6, with lists of 32, and the first placement,
+       which had lists of 16
    * - R3-3
      - Found at placement: a bank's write data waited on the other banks'
        relink offers through the FIFO's acceptance, 102 ps short.

@@ -187,13 +187,15 @@ Migration
 ---------
 
 In the last 512 cycles of each epoch the HMU walks queue 7 from its head and
-queue 0 from its tail, visiting at most ``2 x CANDIDATES`` entries in each.
+queue 0 from its tail, visiting at most ``2 x CANDIDATES`` entries in each,
+which is 64.
 A visited entry is taken when it is valid, not parked, in the walked queue by
 both its queue field and its count, and for queue 7 in the slow tier, or for
 queue 0 in the fast tier. A taken entry is parked and leaves its queue, and a
 descriptor is queued for it. The descriptors of one epoch's walks are sent
-during the next epoch, at most ``CANDIDATES`` promotions and ``CANDIDATES``
-demotions per epoch, with ``CANDIDATES`` = 16.
+during the next epoch, at most 32 promotions and 32 demotions per epoch.
+The limit is ``CANDIDATES``, the number of entries in each candidate list,
+which is 32 in this block. The parameter accepts 16 to 64.
 
 A walk stops early at a null pointer, when its list is full, or when the
 entry reached does not point back to the one before it. A list counts the

@@ -3,7 +3,7 @@ package hmu_model_pkg;
   localparam int ENTRIES = 2048;
   localparam int WORDS = 1024;
   localparam int QUEUES = 8;
-  localparam int CANDIDATES = 16;
+  localparam int CANDIDATES = 32;
   localparam int EPOCH_CYCLES = 4096;
   localparam int NULL = -1;
 

@@ -1,7 +1,7 @@
 module hmu
   import hmu_pkg::*;
 #(
-  parameter int CANDIDATES = 16
+  parameter int CANDIDATES = 32
 ) (
   input  logic clk_core,
   input  logic clk_fabric,

@@ -1432,7 +1432,7 @@ module hmu_tb;
     ready_percent = 25;
     run_epoch("random ready");
     ready_percent = 100;
-    hot_and_cold(20, 135, 40);
+    hot_and_cold(CANDIDATES + 4, 135, CANDIDATES * 5 / 2);
     check_exact("second setup");
     $display("subtest desc_ready low across two boundaries");
     promotions_before = promotions_seen.size();
@@ -1485,8 +1485,8 @@ module hmu_tb;
     check_exact("reads under backpressure");
     run_epoch("random ready 2");
     ready_percent = 100;
-    $display("subtest sixteen promotions, then the same pages again");
-    sixteen_twice();
+    $display("subtest a full promotion list, then the same pages again");
+    full_list_twice();
     $display("subtest pages found again while their descriptors wait");
     held_pages_found_again();
     $display("subtest demotion list full at the window");
@@ -1495,38 +1495,40 @@ module hmu_tb;
 
   // candidate lists across boundaries
 
-  task automatic sixteen_twice();
+  // four hot pages more than the list holds
+  task automatic full_list_twice();
     bit [39:0] hot[$];
     bit [39:0] sent[$];
     int promotions_before;
     power_up();
     set_ctrl(1, 1);
     pacing = 1;
-    for (int k = 0; k < 20; k++) hot.push_back(random_page());
+    for (int k = 0; k < CANDIDATES + 4; k++) hot.push_back(random_page());
     for (int r = 0; r < 150; r++) begin
       foreach (hot[k]) send_access(hot[k], 0, 1);
     end
-    check_exact("sixteen set up");
+    check_exact("promotion list set up");
     promotions_before = promotions_seen.size();
-    run_epoch("sixteen promotions");
+    run_epoch("full list of promotions");
     if (promotions_seen.size() - promotions_before != CANDIDATES)
-      fail($sformatf("%0d promotions from 20 hot slow pages, %0d expected", promotions_seen.size() - promotions_before, CANDIDATES));
+      fail($sformatf("%0d promotions from %0d hot slow pages, %0d expected", promotions_seen.size() - promotions_before, hot.size(), CANDIDATES));
     // every list slot has been used once, and the same pages climb back
     // into queue 7 in the order they were sent
     for (int k = promotions_before; k < promotions_seen.size(); k++) sent.push_back(promotions_seen[k][39:0]);
     for (int r = 0; r < 60; r++) begin
       foreach (sent[k]) send_access(sent[k], 0, 1);
     end
-    check_exact("sixteen heated again");
+    check_exact("promoted pages heated again");
     promotions_before = promotions_seen.size();
-    run_epoch("same sixteen again");
+    run_epoch("same pages promoted again");
     if (promotions_seen.size() - promotions_before != CANDIDATES)
-      fail($sformatf("%0d promotions of the 16 pages heated again, %0d expected", promotions_seen.size() - promotions_before, CANDIDATES));
+      fail($sformatf("%0d promotions of the %0d pages heated again, %0d expected", promotions_seen.size() - promotions_before, sent.size(), CANDIDATES));
   endtask
 
   // desc_ready stays low from before the first window to after the second.
-  // the first window fills the promotion list, and the last 12 of its pages
-  // are heated again while their descriptors wait, followed by a new page.
+  // the first window fills the promotion list, and the last three quarters
+  // of its pages are heated again while their descriptors wait, followed by
+  // a new page.
   // the room left in the list at the second window is not fixed, so the
   // model takes the number of late promotions from what is sent
   task automatic held_pages_found_again();
@@ -1559,7 +1561,7 @@ module hmu_tb;
     expect_descriptors();
     wait_epoch_cycle(EPOCH_CYCLES + 1000);
     for (int r = 0; r < 60; r++) begin
-      for (int k = CANDIDATES - 12; k < CANDIDATES; k++) send_access(hot[k], 0, 1);
+      for (int k = CANDIDATES / 4; k < CANDIDATES; k++) send_access(hot[k], 0, 1);
     end
     for (int r = 0; r < 130; r++) send_access(later, 0, 1);
     drain();
@@ -1593,7 +1595,7 @@ module hmu_tb;
     power_up();
     set_ctrl(1, 1);
     pacing = 1;
-    for (int k = 0; k < 40; k++) send_access(random_page(), 0, 0);
+    for (int k = 0; k < CANDIDATES * 5 / 2; k++) send_access(random_page(), 0, 0);
     check_exact("full list set up");
     read_epoch(epoch_number, epoch_cycle);
     promotions_before = promotions_seen.size();
@@ -2160,21 +2162,22 @@ module hmu_tb;
     // one page per word, so that no fill evicts a cold page
     for (int w = 0; w < WORDS; w++) words.push_back(w);
     words.shuffle();
-    for (int k = 0; k < 60; k++) begin
+    // slow fillers in queue 0 keep the last walk going to its step limit
+    for (int k = 0; k < 4 * CANDIDATES - 4; k++) begin
       bit [39:0] page;
       page = page_at(10'(words[k]), rand_tag());
       filler.push_back(page);
       send_access(page, 0, 1);
     end
-    for (int k = 0; k < 100; k++) begin
+    for (int k = 0; k < 6 * CANDIDATES; k++) begin
       bit [39:0] page;
-      page = page_at(10'(words[60 + k]), rand_tag());
+      page = page_at(10'(words[filler.size() + k]), rand_tag());
       cold.push_back(page);
       send_access(page, 0, 0);
     end
     check_exact("R2-1 set up");
-    // one epoch more than the lists need for 100 pages
-    for (int e = 0; e < (100 + CANDIDATES - 1) / CANDIDATES + 1; e++) begin
+    // one epoch more than the lists need for six lists of cold pages
+    for (int e = 0; e < 7; e++) begin
       int demotions_before;
       demotions_before = demotions_seen.size();
       run_epoch($sformatf("R2-1 epoch %0d", e));
@@ -2363,7 +2366,7 @@ module hmu_tb;
 
   // pages taken by the walks are replaced by fills before their marks, one
   // in way 0 (promotion) and one in way 1 (demotion). the marks wait for the
-  // walk of queue 0, which runs its full 32 steps over slow pages
+  // walk of queue 0, which runs its full 2 x CANDIDATES steps over slow pages
   task automatic mark_after_eviction(string label);
     bit [9:0] hot_word;
     bit [9:0] cold_word;
@@ -2473,10 +2476,11 @@ module hmu_tb;
     foreach (touched_word[w]) touched_word[w] = 0;
     set_ctrl(1, 1);
     pacing = 1;
-    // slow pages in queue 0, all in bank 0, give a full-length walk that takes nothing
-    for (int k = 0; k < 40; k++) begin
+    // slow pages in queue 0, all in bank 0, give a full-length walk that
+    // takes nothing. they keep to sets 1 to 196, below those of the later cases
+    for (int k = 0; k < 2 * CANDIDATES + 8; k++) begin
       bit [39:0] page;
-      page = bank_zero_page(1 + 5 * k);
+      page = bank_zero_page(1 + k * 196 / (2 * CANDIDATES + 8));
       slow.push_back(page);
       indices.push_back(index_of(word_of(page), 0));
       send_access(page, 0, 1);
