@@ -5,7 +5,7 @@ BUILD_DIR := build
 SYNTH_DIR := $(BUILD_DIR)/synth
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-CANDIDATES ?= 16
+CANDIDATES ?= 32
 
 # python with the layout viewer's module, for pictures
 PYTHON_EXE ?= python3
