@@ -97,31 +97,27 @@ foreach bank {0 1 2 3} x [list $column_x0 $column_x1 $column_x2 $column_x3] orie
   }
 }
 
-# pins
-proc ports_matching {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend names $name
-        break
-      }
-    }
-  }
-  return $names
+# pins, at the places of the pin table
+set die_width [expr {$core_x1 + $core_margin}]
+set die_height [expr {$core_y1 + $core_margin}]
+set ports [lmap bterm [$block getBTerms] {
+  expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : [$bterm getName]}
+}]
+set missing [lmap port $ports {expr {[dict exists $pin_places $port] ? [continue] : $port}}]
+set extra [lmap pin [dict keys $pin_places] {expr {$pin in $ports ? [continue] : $pin}}]
+if {[llength $missing] || [llength $extra]} {
+  error "pin table and netlist differ, without a place: [lrange $missing 0 4], not in the netlist: [lrange $extra 0 4]"
 }
-
-set_io_pin_constraint -pin_names [ports_matching $west_pins] -region left:*
-set_io_pin_constraint -pin_names [ports_matching $north_pins] -region top:*
-set_io_pin_constraint -pin_names [ports_matching $corner_pins] \
-  -region bottom:$core_x0-[expr {$core_x0 + $corner_span}]
-set_io_pin_constraint -pin_names [ports_matching $south_pins] \
-  -region bottom:[expr {$column_x0 + $column_width + $macro_halo}]-[expr {$column_x3 - $macro_halo}]
-place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver \
-  -exclude bottom:[expr {$column_x1 - $macro_halo}]-[expr {$column_x2 + $column_width + $macro_halo}]
+dict for {name place} $pin_places {
+  lassign $place side offset layer width height
+  switch $side {
+    west {set location [list [expr {$width / 2}] $offset]}
+    east {set location [list [expr {$die_width - $width / 2}] $offset]}
+    south {set location [list $offset [expr {$height / 2}]]}
+    north {set location [list $offset [expr {$die_height - $height / 2}]]}
+  }
+  place_pin -pin_name $name -layer $layer -location $location -pin_size [list $width $height]
+}
+puts "floorplan: [dict size $pin_places] pins placed from the pin table"
 
 write_db $build_dir/1_floorplan.odb

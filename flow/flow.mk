@@ -79,6 +79,7 @@ test_check_floorplan: $(FLOW_DIR)/placed.def
 	  if grep -q '^# settings' $$case; then \
 	    settings=$(FLOW_DIR)/cases/$$name.tcl; \
 	    sed -f $$case $(FLOW_SETTINGS) > $$settings; \
+	    cp flow/pin_places.tcl $(FLOW_DIR)/cases/; \
 	  else \
 	    def=$(FLOW_DIR)/cases/$$name.def; \
 	    sed -f $$case $(FLOW_DIR)/placed.def > $$def; \

@@ -31,10 +31,10 @@ set tracks_script $platform_dir/openRoad/make_tracks.tcl
 
 # floorplan
 set site_name asap7sc7p5t
-# outline of RTL freeze, 3,431 sites by 548 rows, which 52% starting
-# utilization at 1.25:1 gave the netlist of that freeze
-set core_width 185.274
-set core_height 147.96
+# outline of release 1.3, 3,478 sites by 556 rows, which 52% starting
+# utilization at 1.25:1 gives the synthesis with candidate lists of 32
+set core_width 187.812
+set core_height 150.12
 set core_margin 2.16
 set west_strip 20.0
 # macros sit on multiples of 2.16 um in y, the least step that keeps both
@@ -50,13 +50,12 @@ set pin_channel_min 10.0
 set column_pair_gap 2.16
 
 # pins
+# every signal pin keeps its side, order and distance from the southwest
+# corner of release 1.2, so the controller top keeps its routes; north pins
+# move up with the edge
 set pin_layer_hor M4
 set pin_layer_ver M5
-set west_pins {rec_valid rec_ready rec_data* clk_fabric}
-set north_pins {desc_*}
-set corner_pins {clk_core rst_core_n rst_fabric_n}
-set south_pins {scan_en scan_in* scan_out*}
-set corner_span 16.0
+source [file join [file dirname [info script]] pin_places.tcl]
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_R

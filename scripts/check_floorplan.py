@@ -11,10 +11,10 @@ from collections import defaultdict
 # targets of the specification
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.01
-# outline of RTL freeze, in um, and the bound on the die
-FROZEN_CORE = (185.274, 147.96)
-FROZEN_DIE = (189.594, 152.28)
-DIE_AREA_MAX = 28900.0
+# outline of release 1.3, in um, and the bound on the die
+FROZEN_CORE = (187.812, 150.12)
+FROZEN_DIE = (192.132, 154.44)
+DIE_AREA_MAX = 30000.0
 OUTLINE_TOLERANCE = 0.0005
 ASPECT_RATIO = 1.25
 ASPECT_TOLERANCE = 0.01
@@ -204,12 +204,12 @@ def check_floorplan(design, settings, sizes, netlist):
     report(all(abs(a - b) <= OUTLINE_TOLERANCE for a, b in zip(settings_core, FROZEN_CORE)),
            "settings/outline",
            f"core {settings_core[0]:.3f} x {settings_core[1]:.3f} um against "
-           f"{FROZEN_CORE[0]:.3f} x {FROZEN_CORE[1]:.3f} um of RTL freeze")
+           f"{FROZEN_CORE[0]:.3f} x {FROZEN_CORE[1]:.3f} um of the frozen outline")
     die = (x1 - x0, y1 - y0)
     report(all(abs(a - b) <= OUTLINE_TOLERANCE for a, b in zip(die, FROZEN_DIE))
            and die[0] * die[1] <= DIE_AREA_MAX, "die/outline",
            f"die {die[0]:.3f} x {die[1]:.3f} um = {die[0] * die[1]:.0f} um2 against "
-           f"{FROZEN_DIE[0]:.3f} x {FROZEN_DIE[1]:.3f} um of RTL freeze, at most {DIE_AREA_MAX:.0f} um2")
+           f"{FROZEN_DIE[0]:.3f} x {FROZEN_DIE[1]:.3f} um of the frozen outline, at most {DIE_AREA_MAX:.0f} um2")
     report(all(abs(a - b) <= OUTLINE_TOLERANCE for a, b in zip((core_width, core_height), FROZEN_CORE)),
            "die/core", f"rows span {core_width:.3f} x {core_height:.3f} um")
 
@@ -379,8 +379,33 @@ def check_pins(design, settings):
                f"{counted[side]} pins ({', '.join(patterns)})"
                + (f", misplaced: {', '.join(misses[side][:5])}" if misses[side] else ""))
     report(not misses["unplanned"], "pins/planned", f"ports without a side: {misses['unplanned'][:5]}")
+    check_pin_places(design, settings)
     report(not misses["layer"], "pins/layers", f"off layer: {misses['layer'][:5]}")
     report(not misses["track"], "pins/tracks", f"off track: {misses['track'][:5]}")
+
+
+def check_pin_places(design, settings):
+    """Each signal pin at its side and distance from the southwest corner in the pin table."""
+    places = {name: (side, float(offset)) for name, side, offset in
+              re.findall(r"\{(\S+)\} \{(\w+) (\S+) \S+ \S+ \S+\}", settings.get("pin_places", ""))}
+    x0, y0, x1, y1 = design["die"]
+    signals = {name: pin for name, pin in design["pins"].items() if not pin["special"]}
+    moved = []
+    for name, pin in sorted(signals.items()):
+        if name not in places:
+            moved.append(f"{name} not in the table")
+            continue
+        side, offset = places[name]
+        along = pin["y"] - y0 if side in ("west", "east") else pin["x"] - x0
+        edge = {"west": pin["x"] - x0 < 0.1, "east": x1 - pin["x"] < 0.1,
+                "south": pin["y"] - y0 < 0.1, "north": y1 - pin["y"] < 0.1}[side]
+        if not edge or abs(along - offset) > OUTLINE_TOLERANCE:
+            moved.append(f"{name} at {pin['x']:.3f} {pin['y']:.3f}, table {side} {offset:.3f}")
+    absent = sorted(set(places) - set(signals))
+    report(bool(places) and not moved and not absent, "pins/offset",
+           f"{len(signals)} signal pins against {len(places)} rows of the pin table"
+           + (f", off their place: {', '.join(moved[:5])}" if moved else "")
+           + (f", table rows without a pin: {', '.join(absent[:5])}" if absent else ""))
 
 
 def check_layers(design, settings):

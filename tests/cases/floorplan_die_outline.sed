@@ -1,2 +1,2 @@
 # expect: die/outline
-s/^DIEAREA ( 0 0 ) ( 189594 152280 ) ;$/DIEAREA ( 0 0 ) ( 189594 153360 ) ;/
+s/^DIEAREA ( 0 0 ) ( 192132 154440 ) ;$/DIEAREA ( 0 0 ) ( 192132 155520 ) ;/

@@ -1,3 +1,3 @@
 # settings
 # expect: settings/outline
-s/^set core_width 185.274$/set core_width 200.016/
+s/^set core_width 187.812$/set core_width 200.016/

@@ -1,2 +1,2 @@
 # expect: pins/west
-/^    - rec_valid + NET /,/;/s/+ PLACED ( [0-9]* [0-9]* ) N ;/+ PLACED ( 60012 42 ) N ;/
+/^    - rec_valid + NET /,/;/s/+ \(PLACED\|FIXED\) ( [0-9]* [0-9]* ) N ;/+ \1 ( 60012 42 ) N ;/
