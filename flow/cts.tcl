@@ -101,10 +101,14 @@ set region_a_x1 [lindex $column_edges 2]
 # buffers deep below the tap (180 ps), for wires of up to 110 um from it
 set split_y [expr {([[$block getCoreArea] yMin] + $band_y) / 2}]
 
+# the band above the columns runs the width of the die, and with lists of
+# 32 entries it holds some 300 gates and registers: from one tap at its
+# middle its tree took 186 ps, against 150 ps in release 1.2, so it has a
+# tap on each side of the column pair
 proc region_of {x y} {
   global band_y column0 split_ab split_y
   if {$y >= $band_y} {
-    return band
+    return [expr {$x < $split_ab ? "band_w" : "band_e"}]
   } elseif {$x < $column0} {
     return west
   }
@@ -160,6 +164,25 @@ proc split_by_place {iterms size} {
   return [concat [split_by_place $low $size] [split_by_place $high $size]]
 }
 
+# registers on either side of a macro column, or above the columns, never
+# share a gate: on the first placement with lists of 32 entries the write
+# queues of bank 2 lay on both sides of the column pair, and each of their
+# gates needed a tree across it of 104 to 132 ps, which made the latest tap
+proc side_of {iterm} {
+  global band_y blocked
+  lassign [center [[$iterm getInst] getBBox]] x y
+  if {$y >= $band_y} {
+    return band
+  }
+  set side 0
+  foreach span $blocked {
+    if {$x > [lindex $span 1]} {
+      incr side
+    }
+  }
+  return $side
+}
+
 set clones 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -167,7 +190,14 @@ foreach inst [$block getInsts] {
     continue
   }
   set gclk [[$inst findITerm GCLK] getNet]
-  set parts [split_by_place [loads_of $gclk] $gate_clone_size]
+  set sides {}
+  foreach iterm [loads_of $gclk] {
+    dict lappend sides [side_of $iterm] $iterm
+  }
+  set parts {}
+  foreach side [lsort [dict keys $sides]] {
+    lappend parts {*}[split_by_place [dict get $sides $side] $gate_clone_size]
+  }
   set index 0
   foreach part [lrange $parts 1 end] {
     incr index
@@ -318,7 +348,16 @@ proc trunk_path {driver name point} {
 set root [add_buffer clk_core_root $trunk_root_cell $root_point]
 [$root findITerm A] connect $core_net
 set root_net [add_net clk_core_root $root]
-set spine [along $root_point $hub 0.5]
+# the repeater stands where the path to the hub comes nearest the taps'
+# mean height, so that the hub net, which carries every branch, stays
+# short; halfway, with the band's two taps, the hub net ran 80 um past seven
+# branch inputs and the farthest had 62.6 ps of slew once routed. The root
+# net, with one load, may run up to the trunk's cap
+set tap_y [expr {round(double([::tcl::mathop::+ {*}[lmap point [dict values $taps] {lindex $point 1}]]) / [dict size $taps])}]
+set reach [expr {abs([lindex $hub 0] - [lindex $root_point 0]) + max(0, min($tap_y, [lindex $hub 1]) - [lindex $root_point 1])}]
+set reach [expr {min($reach, round($trunk_length_cap * $dbu))}]
+set spine [along $root_point $hub [expr {double($reach) / [distance $root_point $hub]}]]
+puts [format "trunk: hub repeater at %.1f %.1f um" {*}[lmap value $spine {expr {double($value) / $dbu}}]]
 set repeater [add_buffer clk_core_root_repeater $trunk_root_cell $spine]
 [$repeater findITerm A] connect $root_net
 set hub_net [add_net clk_core_hub $repeater]
@@ -532,6 +571,42 @@ clock_tree_synthesis -clk_nets [lmap net $leaf_roots {$net getName}] -buf_list $
   -root_buf [lindex $clock_buffers end] -max_skew $clock_max_skew -apply_ndr none \
   -distance_between_buffers $clock_buffer_distance \
   -sink_clustering_size $tap_cluster_size -sink_clustering_max_diameter $tap_cluster_diameter
+
+# the tree builder adds a root buffer of its own just below each tap, so the
+# two stood in series, one to 19 um apart; its loads move up to the tap net
+# and it goes, which takes a stage of some 30 ps off every register. A tap
+# whose net then misses the slew aim takes the branch cell
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set merged 0
+foreach net $leaf_roots {
+  set loads [loads_of $net]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set root [[lindex $loads 0] getInst]
+  if {![string match clkbuf_0_* [$root getName]]} {
+    continue
+  }
+  set below [[$root findITerm Y] getNet]
+  set moved [loads_of $below]
+  foreach iterm $moved {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $root
+  odb::dbNet_destroy $below
+  foreach iterm $moved {
+    $iterm connect $net
+  }
+  incr merged
+}
+estimate_parasitics -placement
+foreach net $leaf_roots {
+  if {[worst_load_slew $net] > $gate_slew_aim} {
+    replace_cell [get_cells [[[driver_of $net] getInst] getName]] $branch_cell
+  }
+}
+puts "trunk: $merged root buffers of the tree builder merged into their taps"
 
 # taps level: a tap whose registers are early gets buffers behind its
 # branch, placed beside it
