@@ -65,7 +65,8 @@ ci_test_own_checks: test_own_checks
 # the whole block from a clean checkout to GDS and its hand-off views, the
 # sign-off command on it, and the project's own checks on the final layout
 FINAL_CHECKS := check_floorplan test_check_floorplan check_clock_tree check_clock_layers \
-  test_clock_checks own_checks test_own_checks views_readback test_views_readback
+  test_clock_checks own_checks test_own_checks check_spares test_check_spares views_readback \
+  test_views_readback
 
 .PHONY: signoff
 

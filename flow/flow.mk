@@ -17,12 +17,13 @@ $(FLOW_ENV) /usr/bin/time -f "$(2) %e s" -a -o $(FLOW_DIR)/stage_times.txt \
   $(PNR) -threads $(THREADS) -exit flow/$(1).tcl 2>&1 | tee $(FLOW_DIR)/$(2).log
 endef
 
-.PHONY: floorplan pdn scan gpl stitch place picture early check_floorplan test_check_floorplan
+.PHONY: floorplan pdn scan gpl spares stitch place picture early check_floorplan test_check_floorplan
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
 scan: $(FLOW_DIR)/3_scan.odb
 gpl: $(FLOW_DIR)/4_gpl.odb
+spares: $(FLOW_DIR)/4_spares.odb
 stitch: $(FLOW_DIR)/5_stitch.odb
 place: $(FLOW_DIR)/6_placed.odb
 
@@ -41,7 +42,10 @@ $(FLOW_DIR)/3_scan.odb: flow/scan_swap.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/2_pdn.od
 $(FLOW_DIR)/4_gpl.odb: flow/gpl.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/3_scan.odb
 	$(call flow_stage,gpl,4_gpl)
 
-$(FLOW_DIR)/5_stitch.odb: flow/stitch.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/4_gpl.odb
+$(FLOW_DIR)/4_spares.odb: flow/spares.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/4_gpl.odb
+	$(call flow_stage,spares,4_spares)
+
+$(FLOW_DIR)/5_stitch.odb: flow/stitch.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(FLOW_DIR)/4_spares.odb
 	$(call flow_stage,stitch,5_stitch)
 
 $(FLOW_DIR)/6_placed.odb $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v &: flow/place.tcl \

@@ -24,7 +24,7 @@ for lef in lefs:
         elif name and len(words) >= 4 and words[0] == "SIZE":
             sizes[name] = (float(words[1]), float(words[3]))
 
-# units by instance name, drawn in this order
+# units and spares by instance name, drawn in this order
 groups = [
     ("macro", 0x9a9a9a, None),
     ("ingress", 0x2f7fd0, r"^u_ingress"),
@@ -32,6 +32,7 @@ groups = [
     ("link", 0x2fa84a, r"^u_link"),
     ("select", 0xd0a82f, r"^u_select"),
     ("regs, egress, epoch", 0x8a4ad0, r"^u_(regs|egress|epoch)"),
+    ("spares", 0x00c8c8, r"^spare_"),
     ("clock tree and repair", 0x505050, r"."),
 ]
 

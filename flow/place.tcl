@@ -45,7 +45,8 @@ set reach [expr {round($band_padding_reach * $dbu)}]
 set crowded {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getName] eq $tap_master} {
+  # the spares stand fixed, and the legalizer cannot pad a cell it may not move
+  if {[$master isBlock] || [$master getName] eq $tap_master || [$inst isFixed]} {
     continue
   }
   set box [$inst getBBox]

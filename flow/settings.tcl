@@ -203,6 +203,11 @@ set clock_max_skew 60
 set tap_cluster_size 30
 set tap_cluster_diameter 60
 set clock_insertion_limit 350
+# the release's targets for the slowest core sink and for the earliest macro
+# to the latest sink, in ps, which the own clock check holds the spare
+# flops to
+set clock_sink_target 340
+set macro_spread_target 70
 set clock_skew_limit 80
 set clock_slew_limit 50
 # hold margin of every path but those from and to the ports, in ps: on a
@@ -266,3 +271,32 @@ foreach vt $vt_tags {
     lappend fill_cells ${fill}_ASAP7_75t_$vt
   }
 }
+
+# spares
+set spare_prefix spare_
+# groups stand on a staggered grid: rows of groups this far apart in um,
+# groups twice as far apart along a row, every other row shifted by half,
+# so that any point lies within this distance (x plus y) of a grid point
+set spare_pitch 20.0
+# reach in um that the stage holds on its samples of the rows, 2 um inside
+# the 25 um of the specification for the legalized spots and the sampling
+set spare_reach 23.0
+# each group in two rows of cells; the tie cell holds every input low
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_lines {
+  {TIELOx1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R NAND2x1_ASAP7_75t_R
+   NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R}
+  {AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R AO22x1_ASAP7_75t_R
+   BUFx4_ASAP7_75t_R}
+}
+set spare_flop_cell SDFHx1_ASAP7_75t_R
+set spare_flop_count 2
+# a group takes flops only where at least spare_flop_neighbours free
+# registers of one clock stand within spare_flop_cluster um of a register
+# that lies within spare_flop_reach um of the group; the flops then stand
+# beside that register, in the leaf cluster of its tap. The fabric clock
+# comes first, since its few free registers stand only at the ingress
+set spare_flop_clocks {clk_fabric clk_core}
+set spare_flop_reach 12.0
+set spare_flop_cluster 6.0
+set spare_flop_neighbours 6

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db $build_dir/4_gpl.odb
+read_db $build_dir/4_spares.odb
 foreach lib $liberty_files {
   read_liberty $lib
 }

@@ -44,7 +44,7 @@ foreach net [$block getNets] {
 
 # class of each instance, by its master, its name and the nets above
 proc class_of {inst} {
-  global enable_set clock_set tap_master
+  global enable_set clock_set tap_master spare_prefix
   set master [$inst getMaster]
   set cell [$master getName]
   set name [$inst getName]
@@ -59,6 +59,9 @@ proc class_of {inst} {
   }
   if {$cell eq $tap_master} {
     return "taps (not counted)"
+  }
+  if {[string match ${spare_prefix}* $name]} {
+    return spares
   }
   if {[regexp {^ICG} $cell]} {
     return "clock gates"

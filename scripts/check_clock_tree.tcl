@@ -10,6 +10,10 @@ proc limit {name value} {
 set insertion_limit [limit CHECK_INSERTION_LIMIT $clock_insertion_limit]
 set skew_limit [limit CHECK_SKEW_LIMIT $clock_skew_limit]
 set slew_limit [limit CHECK_SLEW_LIMIT $clock_slew_limit]
+# ps by which the latest spare flop stays ahead of the latest register
+set spare_margin [limit CHECK_SPARE_MARGIN 0]
+set sink_target [limit CHECK_SINK_TARGET $clock_sink_target]
+set spread_target [limit CHECK_SPREAD_TARGET $macro_spread_target]
 
 foreach lib $liberty_files {
   read_liberty $lib
@@ -77,6 +81,10 @@ proc group_of {iterm} {
 set failed 0
 set latencies {}
 set groups {}
+set spare_latencies {}
+set register_latencies {}
+set macro_latencies {}
+set lone_spares {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -100,6 +108,24 @@ foreach inst [$block getInsts] {
   if {[string match "gate *" $group]} {
     set gate [$block findInst [lindex $group 1]]
     set group "gated [group_of [$gate findITerm CLK]]"
+  }
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    set group spares
+    dict lappend spare_latencies $clock $latency
+    set mates 0
+    foreach load [[$iterm getNet] getITerms] {
+      set other [$load getInst]
+      if {[regexp {^(SDF|DFF)} [[$other getMaster] getName]] && ![string match ${spare_prefix}* [$other getName]]} {
+        incr mates
+      }
+    }
+    if {!$mates} {
+      lappend lone_spares [$inst getName]
+    }
+  } elseif {$kind eq "flop"} {
+    dict lappend register_latencies $clock $latency
+  } else {
+    dict lappend macro_latencies $clock $latency
   }
   dict lappend latencies $clock $latency
   dict lappend groups [list $clock $kind $group] $latency
@@ -136,6 +162,35 @@ dict for {clock values} $latencies {
   } else {
     puts [format "PASS skew/%s: %.1f ps within %.1f ps" $clock $skew $skew_limit]
   }
+}
+
+# spare flops: none the latest sink of its clock, within the release's
+# targets for the slowest sink and for the earliest macro to the latest
+# sink, and each on a leaf net with registers of the design, so that a
+# flop taken into use keeps the timing of its neighbours
+dict for {clock values} $spare_latencies {
+  set latest [tcl::mathfunc::max {*}$values]
+  set registers_latest [tcl::mathfunc::max {*}[dict get $register_latencies $clock]]
+  set first [tcl::mathfunc::min {*}[dict get $latencies $clock]]
+  if {[dict exists $macro_latencies $clock]} {
+    set first [tcl::mathfunc::min {*}[dict get $macro_latencies $clock]]
+  }
+  set spread [expr {$latest - $first}]
+  set detail [format "%d spare flops, latest %.1f ps against %.1f ps of the latest register, %.1f ps after the earliest macro or sink" \
+    [llength $values] $latest $registers_latest $spread]
+  if {$latest > $registers_latest - $spare_margin || $latest > $sink_target || $spread > $spread_target} {
+    puts [format "FAIL spares/%s: %s; at most %.1f ps, %.1f ps ahead of the latest register and %.1f ps after the earliest macro" \
+      $clock $detail $sink_target $spare_margin $spread_target]
+    set failed 1
+  } else {
+    puts "PASS spares/$clock: $detail"
+  }
+}
+if {[llength $lone_spares]} {
+  puts "FAIL spares/leaves: [llength $lone_spares] spare flops on a leaf net without registers, such as [lindex $lone_spares 0]"
+  set failed 1
+} elseif {[dict size $spare_latencies]} {
+  puts "PASS spares/leaves: every spare flop shares its leaf net with registers"
 }
 
 # slew at every pin that the clock networks reach

@@ -10,11 +10,15 @@ VT_NETLIST ?= $(FLOW_DIR)/placed.v
 SLVT_LIMIT ?= 35
 DERATE_DATABASE ?= $(FLOW_DIR)/6_placed.odb
 DERATE_SDCS ?= constraints/hmu_func.sdc constraints/hmu_shift.sdc
+# the newer of the final and the placed layout
+SPARES_DEF ?= $(or $(shell ls -t $(FLOW_DIR)/final.def $(FLOW_DIR)/placed.def 2>/dev/null | head -1),$(FLOW_DIR)/placed.def)
+SPARES_REPORT ?= $(FLOW_DIR)/reports/spares.txt
 
 CELL_MODELS := $(OWN_DIR)/cells.v
 MACRO_MODELS := models/fakeram_256x128.sv models/fakeram_256x64.sv
 
-.PHONY: own_checks test_own_checks check_scan_shift check_reset_x check_vt_share check_derates check_assertions
+.PHONY: own_checks test_own_checks check_scan_shift check_reset_x check_vt_share check_derates check_assertions \
+  check_spares test_check_spares
 
 # layout results are read as they stand and never remade by a check, so
 # they are no prerequisites
@@ -50,6 +54,12 @@ check_derates: scripts/check_derates.tcl $(DERATE_SDCS)
 	done; \
 	test $$failed -eq 0
 
+check_spares: scripts/check_spares.py
+	$(call need,$(SPARES_DEF))
+	$(call need,$(SPARES_REPORT))
+	python3 scripts/check_spares.py --def $(SPARES_DEF) --report $(SPARES_REPORT) \
+	  --settings $(FLOW_SETTINGS) --platform $(PLATFORM_DIR)
+
 # the testbench under the simulator with the RTL's own assertions on, which
 # the sign-off command's build leaves out; two runs load the table pipeline
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -75,7 +85,7 @@ check_assertions: $(CELL_MODELS) $(ASSERTION_RTL) $(BENCH_FILES)
 	test $$failed -eq 0
 
 # one line a check, with its log in the build folder
-OWN_CHECKS := scan_shift reset_x vt_share derates assertions
+OWN_CHECKS := scan_shift reset_x vt_share derates assertions spares
 
 own_checks:
 	@mkdir -p $(OWN_DIR)
@@ -110,6 +120,7 @@ test_own_checks: $(CELL_MODELS)
 	    reset_x_*) check=reset_x; variable=RESET_RTL;; \
 	    derates_*) check=derates; variable=DERATE_SDCS;; \
 	    assertions_*) check=assertions; variable=ASSERTION_RTL;; \
+	    spares_*) check=spares; variable=SPARES_DEF; file=$${file:-$(SPARES_DEF)};; \
 	  esac; \
 	  rm -rf $$work; \
 	  mkdir -p $$work/$$(dirname $$file); \
@@ -131,3 +142,7 @@ test_own_checks: $(CELL_MODELS)
 	  echo "$$name: fails as expected"; \
 	  grep '^FAIL' $$work/check.log | sed 's/^/  /'; \
 	done
+
+# the spare cases alone, among the final checks
+test_check_spares:
+	@$(MAKE) --no-print-directory test_own_checks OWN_CASES="$(sort $(wildcard tests/cases/spares_*.sed))"

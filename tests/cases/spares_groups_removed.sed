@@ -1,0 +1,4 @@
+# expect: reach
+/^COMPONENTS/,/^END COMPONENTS/{
+/^ *- spare_2[0-9]_/d
+}
