@@ -100,7 +100,13 @@ foreach bterm [$block getBTerms] {
     regsub -all {\W} $name _ base
     insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell \
       -buffer_name port_buffer_$base -net_name port_net_$base
-    lappend port_buffers port_buffer_$base
+    # the router appends a number to the name given, so the buffer is
+    # found as the port net's one load; by the name given, none of them was
+    # kept from later repairs, and global routing took out two of them on a
+    # trial of release 1.3
+    foreach iterm [$net getITerms] {
+      lappend port_buffers [[$iterm getInst] getName]
+    }
     puts "place: port buffer at $name"
   }
 }
