@@ -76,6 +76,15 @@ proc remove_inverter_pairs {names} {
       }
       lappend seconds $inst
     }
+    # a pair that drives a dont_touch cell stays, since its pins may not be
+    # reconnected (ODB-0370 on a clock gate's enable)
+    foreach second $seconds {
+      foreach iterm [[[$second findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch]} {
+          set clean 0
+        }
+      }
+    }
     if {!$clean || ![llength $seconds]} {
       continue
     }
