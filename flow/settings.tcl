@@ -247,8 +247,11 @@ set layer_adjustment 0.25
 # release 1.1 placement, it buffered 513 nets, 33 of them over the limit and
 # the rest within the margin that it keeps for routing, which is also what
 # made its paths across the die 240 ps short; at 84 it buffered 259 nets.
+# On the first layouts with lists of 32 entries it buffered 583 nets with
+# 892 buffers at 84, and at 88 the layout kept 142 fewer repair buffers
+# and 76 fewer hold buffers, with the sign-off slew check still passing.
 # The routed repair keeps eco_slew_margin under 80 ps on the extracted wires
-set global_route_slew_limit 84
+set global_route_slew_limit 88
 # M6 is the only horizontal layer over the macros, where no pin needs room,
 # and the signals between regions A and B cross the column pair on it
 set crossing_layer M6
