@@ -146,3 +146,12 @@ test_own_checks: $(CELL_MODELS)
 # the spare cases alone, among the final checks
 test_check_spares:
 	@$(MAKE) --no-print-directory test_own_checks OWN_CASES="$(sort $(wildcard tests/cases/spares_*.sed))"
+
+# digests of the final DEF and of the GDS base layers, which the run record
+# of a release keeps for the metal-only changes drawn on it
+.PHONY: base_digests
+
+base_digests: scripts/base_digest.py $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+	mkdir -p $(FLOW_DIR)/reports
+	$(PYTHON_EXE) scripts/base_digest.py --def $(FLOW_DIR)/final.def --gds $(FLOW_DIR)/final.gds \
+	  | tee $(FLOW_DIR)/reports/base_digests.txt
