@@ -97,6 +97,65 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
   verdict [expr {$layer in $blocked}] lef/obstruction/$layer "over the outline"
 }
 
+# moves against the pin table of release 1.2
+# a pin keeps its side and its distance from the southwest corner along it,
+# so only north pins move, up with the edge
+set die_rise [expr {double($height) / $unit - [lindex $pin_table_die 1]}]
+set shifted {}
+set kept 0
+set moved {}
+foreach mterm [$master getMTerms] {
+  set name [$mterm getName]
+  if {[$mterm getSigType] in {POWER GROUND} || ![dict exists $pin_places $name]} {
+    continue
+  }
+  lassign [dict get $pin_places $name] side offset
+  set box [lindex [concat {*}[lmap pin [$mterm getMPins] {$pin getGeometry}]] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
+  set along [expr {$side in {west east} ? $y : $x}]
+  set at_edge [switch $side {
+    west {expr {[$box xMin] == 0}}
+    east {expr {[$box xMax] == $width}}
+    south {expr {[$box yMin] == 0}}
+    north {expr {[$box yMax] == $height}}
+  }]
+  if {!$at_edge || abs($along - $offset) > 0.0005} {
+    lappend moved [format "%s from %s %.3f to %.3f %.3f" $name $side $offset $x $y]
+  } elseif {$side eq "north" && abs($die_rise) > 0.0005} {
+    lappend shifted $name
+  } else {
+    incr kept
+  }
+}
+verdict [expr {![llength $moved]}] lef/pin_moves \
+  "against release 1.2: $kept pins in place, [llength $shifted] north pins up [format %.3f $die_rise] um with the edge, [llength $moved] moved along or off their side"
+foreach line $moved {
+  puts "  moved: $line"
+}
+
+# supply straps against release 1.2; an added strap is listed by name
+dict for {name place} $supply_places {
+  lassign $place layer centres
+  set mterm [$master findMTerm $name]
+  set now {}
+  if {$mterm ne "NULL"} {
+    foreach box [concat {*}[lmap pin [$mterm getMPins] {$pin getGeometry}]] {
+      if {[$box yMin] == 0 && [$box yMax] == $height} {
+        lappend now [format %.4f [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]]
+      }
+    }
+  }
+  set now [lsort -real -unique $now]
+  set lost [lmap centre $centres {expr {$centre in $now ? [continue] : $centre}}]
+  set added [lmap centre $now {expr {$centre in $centres ? [continue] : $centre}}]
+  verdict [expr {![llength $lost]}] lef/straps/$name \
+    "[llength $now] $layer straps, [llength $centres] in release 1.2, none moved or lost: [expr {[llength $lost] ? "lost at $lost" : "yes"}]"
+  foreach centre $added {
+    puts "  added: $name $layer strap at x $centre um"
+  }
+}
+
 if {$failed} {
   puts "$failed items failed"
   exit 1

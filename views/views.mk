@@ -119,6 +119,8 @@ views_readback: views $(HANDOFF_TIMING)
 # reports (make views_readback first), must then fail on the item that the
 # case names
 HANDOFF_CASES := $(sort $(wildcard tests/cases/handoff_*.sed))
+# an abstract case spoils a copy of the abstract, whose read-back must fail
+ABSTRACT_CASES := $(sort $(wildcard tests/cases/abstract_*.sed))
 
 .PHONY: test_views_readback
 
@@ -140,6 +142,25 @@ test_views_readback: views $(HANDOFF_TIMING)
 	    VIEWS_REPORT=$$work/handoff_$$stem.txt $(PNR) -threads $(THREADS) -exit views/time_block.tcl \
 	    > $$work/time.log 2>&1 || { echo "$$name: the timing did not run"; tail -3 $$work/time.log; exit 1; }; \
 	  if python3 views/port_table.py --work $$work --views $(VIEWS_DIR) > $$work/check.log 2>&1; then \
+	    echo "$$name: passed, but should fail"; exit 1; \
+	  fi; \
+	  if ! grep -qF "FAIL $$expect:" $$work/check.log; then \
+	    echo "$$name: did not fail on $$expect"; tail -3 $$work/check.log; exit 1; \
+	  fi; \
+	  echo "$$name: fails as expected"; \
+	  grep '^FAIL' $$work/check.log | sed 's/^/  /'; \
+	done
+	@for case in $(ABSTRACT_CASES); do \
+	  name=$$(basename $$case .sed); \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  work=$(VIEWS_WORK)/cases/$$name; \
+	  rm -rf $$work; mkdir -p $$work; \
+	  sed -f $$case $(VIEWS_DIR)/hmu.lef > $$work/hmu.lef; \
+	  if cmp -s $(VIEWS_DIR)/hmu.lef $$work/hmu.lef; then \
+	    echo "$$name: the case changed nothing"; exit 1; \
+	  fi; \
+	  if $(VIEWS_ENV) VIEWS_LEF=$$work/hmu.lef $(PNR) -threads $(THREADS) -exit views/readback_lef.tcl \
+	    > $$work/check.log 2>&1; then \
 	    echo "$$name: passed, but should fail"; exit 1; \
 	  fi; \
 	  if ! grep -qF "FAIL $$expect:" $$work/check.log; then \
