@@ -178,10 +178,14 @@ set early_gate_depth 90
 set region_tolerance 20
 # the macros are clocked this much ahead of the registers' mean arrival at
 # the slow corner, in ps, which takes part of their 50 ps input hold time
-# off the data paths; a lead of 40 ps put the skew over its limit once
-# routed; from 28 to 34 the hold buffers at macro inputs fell from 1,130 to
-# 966 and the earliest macro came 61.5 ps before the latest register
-set macro_clock_lead 34
+# off the data paths; from 28 to 34 the hold buffers at macro inputs fell
+# from 1,130 to 966 and the earliest macro came 61.5 ps before the latest
+# register (release 1.1). On the 1.3 layout the hold cells at macro inputs
+# were 689 at 34 (51.6 ps from the earliest macro to the latest register),
+# 639 at 38 (58.9 ps) and 587 at 40; at 40, on that trial, setup repair on
+# global routes was taken back for its cost in hold and the full repair
+# then added 1,832 buffers
+set macro_clock_lead 38
 # a macro gets delay buffers until it is no more than this, in ps, ahead of
 # its target; once routed the macros came 10 to 14 ps earlier than the
 # estimate and the registers up to 18 ps later, which put the earliest
