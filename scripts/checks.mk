@@ -155,3 +155,12 @@ base_digests: scripts/base_digest.py $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 	mkdir -p $(FLOW_DIR)/reports
 	$(PYTHON_EXE) scripts/base_digest.py --def $(FLOW_DIR)/final.def --gds $(FLOW_DIR)/final.gds \
 	  | tee $(FLOW_DIR)/reports/base_digests.txt
+
+# power of the spare cells and of the list entries past 16, by group, from
+# the instance table of the last sign-off power run
+.PHONY: power_groups
+
+power_groups: scripts/power_groups.py
+	$(call need,$(SIGNOFF_OUT)/hmu/power/instances.tsv)
+	python3 scripts/power_groups.py --instances $(SIGNOFF_OUT)/hmu/power/instances.tsv \
+	  | tee $(FLOW_DIR)/reports/power_groups.txt
