@@ -5,7 +5,8 @@ The plan of the HMU was reviewed before design work against the
 requirements alone. Each fault below was shown by a concrete case. The fix is
 part of the specification, and the last column names the bench run
 (``+test=NAME``) or the flow run that covers it. Cases R2-1 to R2-4 came from
-a second reading of the plan.
+a second reading of the plan, and DR-14 to DR-17 from the review of the
+changes of release 1.3 (lists of 32 entries, a new outline and spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -126,6 +127,49 @@ a second reading of the plan.
        routed on M6 and M7 only.
      - per-layer clock wire check of each routed run: no trunk wire below
        M6 outside pin access
+   * - DR-14
+     - A spare group with two ``clk_core`` flops at the corner above column
+       3, some 95 um from the tap that serves the area above the columns,
+       needs one more leaf stage (20 to 45 ps), which puts the slowest sink
+       over 340 ps and the earliest macro to the latest register over 70 ps.
+     - high
+     - Spare flops stand only beside free registers of their own clock,
+       within one leaf cluster; groups in areas without registers carry
+       gates only, and the group beside the ingress takes ``clk_fabric``.
+     - own clock tree check of the release layout: the spare flops as a
+       group, held under the latest register, 340 ps and 70 ps (item
+       ``spares``), with a case that must fail
+   * - DR-15
+     - Placing the pins again over the new, longer edges moves all 233
+       signal pins, so the controller top re-routes both buses and re-times
+       ``rec_valid``.
+     - medium
+     - Every signal pin keeps its edge, its order and its distance from the
+       southwest corner of release 1.2 (north pins move up with the edge),
+       from a pin table of the 1.2 abstract; supply straps keep their
+       offsets and pitches, and added straps are named.
+     - floorplan check item ``pins/offset`` on every placement, and the
+       abstract's read-back item ``lef/pin_moves`` and ``lef/straps``, which
+       list each pin's move and each added strap against release 1.2
+   * - DR-16
+     - Release 1.2's buffer classes scaled to the 32-entry synthesis give
+       some 7,100 buffers, over a fixed ceiling of 7,000, before the larger
+       die adds any.
+     - medium
+     - The ceiling is a share of the placed cells, at most 15% (release
+       1.2: 14.9%).
+     - ``make cell_classes`` on the release layout, with the hold cells at
+       macro inputs against release 1.2
+   * - DR-17
+     - A rebuild of release 1.3 whose legalization differs by one cell
+       passes the release bar, which holds figures within 2%, while new
+       metal drawn on it no longer fits the released base layers.
+     - high
+     - The clean-clone release run's DEF equals the record run's byte for
+       byte, and the run record holds digests of the DEF and of the GDS base
+       layers.
+     - run record of release 1.3: both digests and the clean-clone
+       comparison
    * - R2-1
      - Cold fast-tier pages demoted in one epoch kept their fast tier until
        their next access and were chosen again every epoch, filling the list

@@ -5,11 +5,50 @@ The HMU is one hardened block with eight SRAM macros inside. The controller
 top places it as a macro, feeds it the core clock at the southwest corner
 from the controller's spine, and joins its supply at the M9 pins.
 
-Measured figures in this document come from the layout of release 1.2,
+Measured figures in this document come from the layout of release 1.3,
 the run named in the README, and from the sign-off of that layout, whose
-figures are recorded in the run record Release 1.2: port hold through the
-timing model, layout buffers and hand-off constraints, except where a table
+figures are recorded in the run record Release 1.3, except where a table
 names an earlier release. Each table names the corner and the source.
+
+Changes from release 1.2 to release 1.3
+---------------------------------------
+
+Release 1.3 changes the function, the outline and the layout. For the
+controller top:
+
+* The candidate lists hold 32 entries, so each epoch sends at most 32
+  promotions and 32 demotions (release 1.2: 16). The ports, formats and
+  registers are unchanged.
+* The block is 192.132 x 154.44 um (release 1.2: 189.594 x 152.28 um),
+  with its origin at the lower left corner as before. The top's keep-out
+  and placement site grow by 2.538 um to the east and 2.16 um to the north.
+* Every signal pin keeps its edge, its layer, its order and its distance
+  from the lower left corner of release 1.2, so the pins on the west and
+  south edges do not move, and the 66 pins on the north edge
+  (``desc_valid``, ``desc_ready``, ``desc_data``) move up by 2.16 um with
+  the edge. The abstract's read-back lists each pin's move against release
+  1.2 (``make views_readback``, item ``lef/pin_moves``).
+* The supply pins keep their offsets and their 16.2 um pitch on M9. One
+  VDD strap is added, at x = 186.81 to 188.41 um, since the core now
+  reaches past it; every strap of release 1.2 stands where it stood
+  (items ``lef/straps``). Inside the block the M5 to M8 straps keep their
+  offsets and pitches and reach the new core edges, which adds straps at the
+  east and north ends, among them one M8 VSS
+  strap at y = 151.21 to 152.81 um and one M7 strap of each net near the
+  east edge; the top does not see these.
+* The abstract, both timing models and the hand-off constraints are
+  re-released, and the top has to read the 1.3 models, since its tree and
+  hold checks rest on their clock paths and arcs. The port and clock
+  figures below are those of release 1.3.
+* The block carries spare cells for metal-only changes (the
+  specification's section on spare cells). Two spare flops stand on
+  ``clk_fabric`` and 36 on ``clk_core``, all on the scan chains, so the
+  chains are longer (table under Scan).
+* The pin table of these notes in releases 1.1 and 1.2 still gave the pin
+  places of release 1.0, although the abstract of release 1.1 had placed
+  the pins anew (``rec_valid`` from y = 79.980 to 55.020 um, for example)
+  and release 1.2 kept them. The table below is generated from the 1.3
+  abstract.
 
 Changes from release 1.1 to release 1.2
 ---------------------------------------
@@ -91,7 +130,7 @@ are those of release 1.0. For the controller top:
 Outline and pins
 ----------------
 
-The block is 189.594 um wide and 152.28 um high, with its origin at the
+The block is 192.132 um wide and 154.44 um high, with its origin at the
 lower left corner.
 
 Signal pins are 0.024 um wide and reach 0.084 um into the block. Pins on
@@ -105,20 +144,20 @@ The table is generated from the released abstract by ``views/pin_map.py``
 pins                             edge   layer  position, um
 ===============================  =====  =====  ======================
 rec_data[40-59, 110-123]         west   M4     y = 0.780 to 3.948
-rec_data[0-39, 60-103, 124-127]  west   M4     y = 56.172 to 86.604
-clk_fabric                       west   M4     y = 78.636
-rec_ready                        west   M4     y = 79.692
-rec_valid                        west   M4     y = 79.980
+rec_ready                        west   M4     y = 54.828
+rec_valid                        west   M4     y = 55.020
+rec_data[0-39, 60-103, 124-127]  west   M4     y = 55.500 to 85.548
+clk_fabric                       west   M4     y = 56.172
 rec_data[104-109]                west   M4     y = 151.020 to 151.500
-desc_data[0-63]                  north  M5     x = 64.716 to 96.396
-desc_valid                       north  M5     x = 80.844
-desc_ready                       north  M5     x = 81.612
-rst_fabric_n                     south  M5     x = 17.004
+desc_data[0-63]                  north  M5     x = 57.132 to 79.788
+desc_ready                       north  M5     x = 61.356
+desc_valid                       north  M5     x = 61.548
+rst_fabric_n                     south  M5     x = 15.948
 clk_core                         south  M5     x = 18.060
 rst_core_n                       south  M5     x = 18.156
 scan_in[0-3, 10-15]              south  M5     x = 41.004 to 41.868
-scan_en                          south  M5     x = 57.516
-scan_out[0-15]                   south  M5     x = 65.580 to 67.788
+scan_en                          south  M5     x = 69.900
+scan_out[0-15]                   south  M5     x = 72.396 to 74.508
 scan_in[4-9]                     south  M5     x = 167.628 to 168.684
 ===============================  =====  =====  ======================
 
@@ -139,7 +178,7 @@ strap is 1.6 um wide and runs the full height of the block.
 ======  =======  ===============================================
 net     straps   left edges of the straps, um from the origin
 ======  =======  ===============================================
-VDD     11       8.61, then every 16.2 up to 170.61
+VDD     12       8.61, then every 16.2 up to 186.81
 VSS     12       5.41, then every 16.2 up to 183.61
 ======  =======  ===============================================
 
@@ -190,7 +229,7 @@ through the record FIFO's Gray pointers or a two-flop synchronizer, so the
 top needs no constraint between them beyond the block's own bounds.
 
 ``clk_core`` enters on the south edge at x = 18.060 um, next to the reset
-pins, and ``clk_fabric`` on the west edge at y = 78.636 um, beside the record
+pins, and ``clk_fabric`` on the west edge at y = 56.172 um, beside the record
 pins. The specification limits the insertion delay on ``clk_core`` to 350 ps
 and the skew to 80 ps. The top balances the registers that exchange data
 with the block against the block's mean arrival, because the port budgets

@@ -261,68 +261,59 @@ back-link check. The
 entries taken in one epoch become visible to the egress at the boundary, so
 each epoch sends at most ``CANDIDATES`` descriptors of each kind.
 
-``CANDIDATES`` may lie between 16 and 64, and is set by the block's planned
-size of about 50,000 placed cells. Synthesis of the whole design, with the
-8-entry write queues, gave (synthesized cells without the macros):
+``CANDIDATES`` may lie between 16 and 64. Releases 1.0 to 1.2 set 16 from
+the block's planned size of about 50,000 placed cells, and release 1.2
+placed 41,807. Release 1.3 sets 32, the figure of the requirements, which
+lets 32 promotions and 32 demotions leave every 5.1 us. This is a change of
+the RTL after freeze, made because the layout showed the room for it. In
+the bench a full walk of 64 steps took 386 to 418 of the 512 cycles of the
+window, so heavy bank traffic can end a walk at the window's end before it
+has taken all its steps. Synthesis of the same RTL at both settings
+(``make synth``, 6 threads) gives:
 
-==========  =============================  =============================
-CANDIDATES  release 1.0 synthesis          release 1.1 synthesis, with
-                                           inferred clock gates
-==========  =============================  =============================
-16          36,034; 50,441 placed          33,493 (200 gates); 42,352
-                                           placed
-24          about 38,700 (trial of an      35,099 (216 gates); about
-            earlier RTL: +2,659)           44,400 placed at 1.26 to one
-32          about 41,200 (trial of an      not synthesized
-            earlier RTL: +5,184)
-==========  =============================  =============================
+==========  ===========  =========  ======================  ============
+CANDIDATES  cells        registers  area with macros, um2   placed cells
+==========  ===========  =========  ======================  ============
+16          33,501       10,045     13,871.0                41,807
+32          38,088       11,659     14,675.5                47,603
+==========  ===========  =========  ======================  ============
 
-The 1.0 figures for 24 and 32 entries come from a trial synthesis of an
-earlier RTL (35,435, 38,094 and 40,619 cells), shifted to the final RTL.
-The 1.1 figures for 16 and 24 entries come from the synthesis of commit
-ed535ac at each setting, run in full; 24 entries add 1,606 synthesized
-cells (806 registers, 16 clock gates), some 100 cells an entry of the two
-lists. The layouts turned them into placed cells by class:
+The placed figures are those of the release layouts, 1.2 at 16 on the
+outline of RTL freeze and 1.3 at 32 on its own outline, spare cells apart.
+The layouts turned the synthesized cells into placed cells by class:
 
-=====================================  ========  ========  ==========================
-class                                  1.0       1.1       cause
-=====================================  ========  ========  ==========================
-synthesized logic                      25,793    23,184    the RTL, as synthesized and
-                                                           resized
-flops                                  10,045    10,045    the RTL's registers, as scan
-                                                           flops
-clock gates                            82        305       the RTL's 82 gates and 118
-                                                           inferred ones, copied where
-                                                           a gate had more than 48
-                                                           registers
-repair of slew, load and fanout        9,668     5,044     weak drivers on long wires
-                                                           (in a trial, 607 of the
-                                                           nets left over the limit
-                                                           ended at a macro's write
-                                                           data pin), and nets of
-                                                           many loads, under the
-                                                           80 ps limit
-fanout trees                           none      21        planned trees of the nets
-                                                           of 128 loads or more
-timing repair                          98        577       setup repair
-hold buffers                           3,165     1,191     macro input hold time, scan
-                                                           paths, port budgets
-scan enable tree                       525       539       10,127 enable pins in 1.0,
-                                                           10,350 in 1.1
-clock tree                             969       1,345     trunk, taps, leaf trees and
-                                                           buffers behind gates
-port buffers                           96        101       inputs that met logic, and
-                                                           an output that shared its
-                                                           driver with logic
-placed cells                           50,441    42,352
-=====================================  ========  ========  ==========================
+=====================================  ===========  ===========  ===========================
+class                                  1.2 (16)     1.3 (32)     cause
+=====================================  ===========  ===========  ===========================
+synthesized logic                      23,285       26,226       the RTL, as synthesized and
+                                                                 resized
+flops                                  10,045       11,659       the RTL's registers, as
+                                                                 scan flops
+clock gates                            305          411          the RTL's gates and the
+                                                                 inferred ones, copied by
+                                                                 side of the macro columns
+                                                                 and by place
+repair of slew, load and fanout        5,031        5,709        weak drivers on long wires,
+                                                                 and nets of many loads,
+                                                                 under the 80 ps limit
+fanout trees                           21           49           planned trees of the nets
+                                                                 of 128 loads or more
+timing repair                          0            0            setup repair
+hold buffers                           1,167        1,329        macro input hold time (709
+                                                                 and 639 cells), scan paths,
+                                                                 port budgets
+scan enable tree                       518          581          one leaf for every 30
+                                                                 enable pins
+clock tree                             1,334        1,540        trunk, taps, leaf trees and
+                                                                 buffers behind gates
+port buffers                           101          99           inputs that met logic, and
+                                                                 outputs that shared their
+                                                                 driver
+placed cells                           41,807       47,603       
+=====================================  ===========  ===========  ===========================
 
-Taps, row end caps, fill and the macros are not counted. Lists of 24
-entries would, at the ratio of 1.1, add some 2,000 placed cells and bring
-the block to about 44,400, still under the planned 50,000; ``CANDIDATES``
-stays 16 in release 1.1, which is no change of function. It lets 16
-promotions and 16 demotions leave every 5.1 us. The classes are counted
-from the final database by ``make cell_classes``.
+Taps, row end caps, fill, the macros and the spare cells are not counted.
+The classes are counted from the final database by ``make cell_classes``.
 
 Ingress and resets
 ------------------
@@ -388,14 +379,28 @@ Floorplan and clocking
 
 The core is 1.25 wide to 1 high at 52% starting utilization, macros
 included. The eight macros take 4 x 1,404.5 + 4 x 702.2 = 8,427 um2.
-Synthesis at ``CANDIDATES`` 16 gives 5,849 um2 of cells, so the core is
-(5,849 + 8,427) / 0.52 = 27,454 um2, 185.27 x 147.96 um after rounding to
-the site and row grid (3,431 sites by 548 rows). With a 2.16 um margin the
-die is 189.59 x 152.28 um, 28,871 um2. This outline was frozen with the RTL
-and stands as numbers in the floorplan settings, so a later synthesis
-changes the utilization, not the die. The floorplan check reports the
-starting utilization against 52% and holds the die to the frozen outline,
-within a bound of 28,900 um2. The macros stand in four columns of a
+Synthesis at ``CANDIDATES`` 32 gives 14,675.5 um2 of cells and macros
+(``make synth``, 38,088 cells), so the core is 14,675.5 / 0.52 = 28,222
+um2, or 187.82 x 150.26 um at 1.25:1. The width is rounded to the site grid
+(187.812 um, 3,478 sites) and the height, the width over 1.25, to the row
+grid (150.12 um, 556 rows). With the 2.16 um margin the die is 192.132 x
+154.44 um, 29,673 um2. This outline of release 1.3 stands as numbers in the
+floorplan settings and is frozen for the releases built on it, so a later
+synthesis changes the utilization, not the die. Releases 1.0 to 1.2 had
+the outline of RTL freeze, 189.594 x 152.28 um, from the synthesis at
+``CANDIDATES`` 16 (5,849 um2 of cells). The floorplan check reports the
+starting utilization against 52% from the cells' layout areas, which
+exceed the synthesis's figures by 2.7% (52.7% for release 1.3), and holds
+the die to the frozen outline, within a bound of 30,000 um2.
+
+Every signal pin keeps the edge, the order and the distance from the
+southwest corner along its edge that it had in release 1.2, so the north
+pins move up by 2.16 um with the edge and no other pin moves. The places
+stand in a pin table in the floorplan settings, generated from the
+abstract of release 1.2, and the floorplan check holds each pin to it. The
+supply straps keep their offsets from the core's corner and their pitches,
+so the larger core only adds straps at its east and north ends.
+The macros stand in four columns of a
 table macro (south) under its link macro, R0 or MY only, so their M4 pins
 keep the horizontal direction. Columns 1 and 2 stand back to back.
 
@@ -429,27 +434,175 @@ script and its nets routed on M6 and M7 only, under a rule of double width
 and spacing. Clock buffers and gates are LVT.
 
 The root buffer stands at the clock pin and drives, through one repeater,
-a hub placed from the centroid of the sinks. From the hub a spine runs to
-each region's tap, and every tap has its own branch buffer where the spine
-passes nearest to it; a branch longer than 110 um gets evenly spaced
-repeaters. Clock gates whose groups would arrive late get their own early
-tap. Each tap is levelled by delay buffers to the latest, and the tree
-builder makes only the leaf nets below the taps, gated groups first, so
-that the free branches balance against them. The macros' clock pins are
-taken off the tree before it is built. Each then hangs on its region's tap
-net through a buffer of its own, halfway to its pin and outside the
-balanced trees, with delay buffers ahead of it until it is clocked 35 ps
+a hub placed where the longest of its nets is shortest. The repeater stands
+on the path to the hub where it comes nearest the taps' mean height, no
+more than 110 um from the root, so that the hub net, which carries every
+branch, stays short. Regions a and b are each cut at the middle of the
+columns' height, and the band above the columns at the column pair, which
+makes seven taps. Every tap has its own branch buffer where the hub net
+passes nearest to it, and a branch longer than 110 um gets evenly spaced
+repeaters. A clock gate's registers are split by the side of each macro
+column that they stand on, and then by place into groups of at most 48,
+each with a copy of the gate, so that no gate drives a tree across a
+column. Gates whose groups would still arrive late get their own early
+tap. The tree builder makes only the leaf nets below the taps, gated
+groups first, so that the free branches balance against them, and the
+root buffer that it adds below each tap is merged into the tap. Each tap
+is then levelled by delay buffers to the latest. The macros' clock pins
+are taken off the tree before it is built. Each then hangs on its region's
+tap net through a buffer of its own, halfway to its pin and outside the
+balanced trees, with delay buffers ahead of it until it is clocked 34 ps
 ahead of the registers' mean arrival at the slow corner. The macros'
 inputs have a hold time of 50 ps in their typical view, on top of the
 derates of two separate branches, and the lead takes part of it off the
 data paths: clocked with their registers, the macros took 2,707 hold
-buffers on their inputs, and 1,248 with the lead. The address paths pay
-the same 35 ps of setup. The routed tree gives 274.5 to 347.9 ps of
-insertion at the slow corner with the late derate, 73.4 ps of skew from the
-earliest macro to the latest register, and 47.7 ps of clock slew at most
-(own clock tree check on the layout of release 1.0).
+buffers on their inputs in release 1.0, and 1,248 with the lead. The
+address paths pay the same lead in setup. The figures of the routed tree
+stand in the README.
 The fabric clock enters on the west edge beside the record pins and serves
 only the FIFO write side, through one tap and a plain tree.
+
+Spare cells
+-----------
+
+The block carries groups of spare cells, so that a late functional change
+can be made in the metal layers alone on the routed database of a release.
+The spares are placed after global placement and kept through every later
+stage. Their instance names begin with ``spare_``, followed by the group
+number and the kind of cell, such as ``spare_17_nand2_1``. Each group is
+numbered from the south row to the north and from west to east within a row.
+
+Contents of a group
+~~~~~~~~~~~~~~~~~~~
+
+Every group holds the gates below, enough to build any function of two
+inputs, a 2:1 multiplexer (AO22 with an inverter) and an XOR without a new
+cell. All are RVT and of drive 1 or more, since the platform bars the
+fractional sizes.
+
+===================  ======  =================================================
+cell                 count   use
+===================  ======  =================================================
+TIELOx1_ASAP7_75t_R  1       holds every input of the group low
+INVx1_ASAP7_75t_R    2       inversion, select of a multiplexer
+NAND2x1_ASAP7_75t_R  2       any two-input function, with the NOR2 gates
+NOR2x1_ASAP7_75t_R   2       any two-input function, with the NAND2 gates
+AOI21x1_ASAP7_75t_R  1       and-or-invert of three inputs
+OAI21x1_ASAP7_75t_R  1       or-and-invert of three inputs
+XOR2x1_ASAP7_75t_R   1       parity, comparison
+AO22x1_ASAP7_75t_R   1       2:1 multiplexer with one inverter
+BUFx4_ASAP7_75t_R    1       drive of a longer new wire
+SDFHx1_ASAP7_75t_R   0 or 2  a new register, with scan (see below)
+===================  ======  =================================================
+
+Every input of a group, the data inputs of its flops included, is tied low
+through the group's tie cell (net ``spare_NN_low``). The gate outputs are
+left open. The gates and the tie cells are dont_touch and placed fixed, so
+no repair, buffer removal, sizing or threshold swap moves or changes them.
+
+The two flops of a group are the scan flop that the scan swap uses. They
+are not dont_touch, since the tree builder has to connect their clock pins.
+Each is clocked as an ordinary sink of the clock tree, takes ``scan_en`` on
+its scan enable through the scan enable tree, and is stitched into a chain
+of its own clock domain, so that a flop taken into use keeps scan. A group
+takes flops only where at least six free registers of one clock stand within
+6 um of a register within 12 um of the group. The flops then stand beside
+that register, in the leaf cluster of its tap, so that none becomes the
+latest sink of its clock. Groups in areas without such registers carry
+gates only. The fabric clock is tried first, so the group beside the
+ingress takes ``clk_fabric``.
+
+Placement
+~~~~~~~~~
+
+The groups stand on a staggered grid over the standard-cell area. Rows of
+groups lie 20 um apart, groups in a row 40 um apart, and every other row is
+shifted by half of that, so that any point lies within 20 um (x plus y) of
+a grid point. A grid point over a macro, its halo or the core edge moves to
+the nearest stretch of row with room for a group, and points that no site
+needs are dropped. The grid and its phase come from the database, so a
+change of the outline moves the groups with it. The spare cell check
+measures every site of every row outside the macros and their halos against
+the middle of the nearest group's gates and holds the farthest within
+25 um.
+
+On the layout of release 1.3 the grid gives 43 groups of 554 cells, 1.1%
+of the placed cells. 19 groups carry flops, 36 on ``clk_core`` and 2 on
+``clk_fabric``, and the farthest row site lies 22.84 um from a group. The
+table is the spares stage's report (``reports/spares.txt``) of that layout
+and gives the middle of each group's gates.
+
+========  ======  ======  =====  ==========
+group     x, um   y, um   cells  flop clock
+========  ======  ======  =====  ==========
+spare_00  43.96   2.43    12     none
+spare_01  81.92   2.43    12     none
+spare_02  129.98  2.43    12     none
+spare_03  15.17   12.15   12     none
+spare_04  61.94   12.15   12     none
+spare_05  141.97  12.15   12     none
+spare_06  167.94  12.15   12     none
+spare_07  5.18    32.13   12     none
+spare_08  43.96   32.13   12     none
+spare_09  81.92   32.13   14     clk_core
+spare_10  129.98  32.13   12     none
+spare_11  161.95  32.13   12     none
+spare_12  15.17   52.11   14     clk_fabric
+spare_13  61.94   52.11   14     clk_core
+spare_14  83.92   52.11   14     clk_core
+spare_15  141.97  52.11   14     clk_core
+spare_16  167.94  52.11   12     none
+spare_17  5.18    72.09   14     clk_core
+spare_18  43.96   72.09   14     clk_core
+spare_19  81.92   72.09   14     clk_core
+spare_20  129.98  72.09   14     clk_core
+spare_21  161.95  72.09   14     clk_core
+spare_22  15.17   92.07   14     clk_core
+spare_23  61.94   92.07   14     clk_core
+spare_24  83.92   92.07   14     clk_core
+spare_25  141.97  92.07   14     clk_core
+spare_26  167.94  92.07   12     none
+spare_27  5.18    112.05  12     none
+spare_28  43.96   112.05  14     clk_core
+spare_29  81.92   112.05  14     clk_core
+spare_30  129.98  112.05  12     none
+spare_31  161.95  112.05  12     none
+spare_32  21.17   132.03  12     none
+spare_33  61.18   132.03  14     clk_core
+spare_34  101.14  132.30  12     none
+spare_35  141.16  132.03  12     none
+spare_36  181.17  132.03  12     none
+spare_37  5.18    152.01  12     none
+spare_38  41.15   152.01  12     none
+spare_39  81.16   152.01  14     clk_core
+spare_40  121.18  152.01  12     none
+spare_41  161.14  152.01  14     clk_core
+spare_42  185.17  152.01  12     none
+========  ======  ======  =====  ==========
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change on a release's routed database may rewire any spare gate. Its
+inputs leave the tie net and join the new signals, its output gets a new
+wire, and inputs that the change does not need stay on the tie net. The
+AO22 with one inverter of its group makes a 2:1 multiplexer, and the
+NAND2 and NOR2 gates with the inverters make any function of two inputs.
+The BUFx4 drives a new wire that is too long for the gate behind it.
+
+A spare flop may take a new register. Its data input leaves the tie net for
+the new logic, and its output QN, which is inverted, gains the new loads,
+with a spare inverter where the polarity matters. The clock, the scan
+enable and the scan input stay as they are, and QN keeps driving the next
+scan input, so the chains keep their length and order. Only groups listed
+with a flop clock have flops, and a flop serves only logic of its own
+clock.
+
+The change moves, adds, removes and resizes no cell, and leaves the fill,
+taps and the power grid as they are. Unused spares stay tied. The spare
+cell check runs again on the changed layout. It then reports the rewired
+cells under ties and outputs, which is expected for the cells that the
+change uses and for no other.
 
 Timing budgets
 --------------
