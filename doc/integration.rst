@@ -40,6 +40,24 @@ controller top:
   re-released, and the top has to read the 1.3 models, since its tree and
   hold checks rest on their clock paths and arcs. The port and clock
   figures below are those of release 1.3.
+* Clock arrivals changed with the tree built anew for the new outline and
+  the larger lists:
+
+  ==================  ===========  ===========
+  figure              release 1.2  release 1.3
+  ==================  ===========  ===========
+  clk_core mean, SS   278.0 ps     272.5 ps
+  clk_core mean, FF   176.4 ps     174.0 ps
+  clk_fabric, SS      146.3 ps     122.1 ps
+  clk_fabric, FF      87.9 ps      73.2 ps
+  slowest sink, SS    337.0 ps     331.9 ps
+  macro to register   57.1 ps      58.9 ps
+  ==================  ===========  ===========
+
+* The least hold slack through the fast model at any port is 10.4 ps at
+  ``scan_in[11:0]`` in shift mode and 11.4 ps at ``rec_data`` in
+  functional mode (release 1.2: 13.1 and 13.3 ps), and the least setup
+  slack through the slow model 24.9 ps at ``rec_valid`` (27.7 ps).
 * The block carries spare cells for metal-only changes (the
   specification's section on spare cells). Two spare flops stand on
   ``clk_fabric`` and 36 on ``clk_core``, all on the scan chains, so the
@@ -199,19 +217,19 @@ M9       1.6          16.2        vertical    supply pins
 =======  ===========  ==========  ==========  =====================
 
 The specification's limit on static IR drop is 2% per rail, for the top's
-grid and the block together. Sign-off of release 1.2 measured the block's own
+grid and the block together. Sign-off of release 1.3 measured the block's own
 static drop from ideal sources at its M9 pin shapes:
 
 =====  ===============  ===========================================
 rail   block's drop     left to the top's grid up to the M9 pins
 =====  ===============  ===========================================
-VDD    0.94% (6.61 mV)  1.06%
-VSS    0.91% (6.38 mV)  1.09%
+VDD    0.76% (5.32 mV)  1.24%
+VSS    0.84% (5.86 mV)  1.16%
 =====  ===============  ===========================================
 
 The drop is taken at the typical corner's 0.7 V, with each macro at its
 stated 3 mW when enabled, so it is an estimate. The worst point is at the
-link macro of column 3, near the east edge.
+link macro of column 2, beside the column pair.
 
 Clocks
 ------
@@ -235,35 +253,34 @@ and the skew to 80 ps. The top balances the registers that exchange data
 with the block against the block's mean arrival, because the port budgets
 count from it. The arrivals below are the mean over the block's registers
 from the clock pin, with the derates and with a BUFx4_ASAP7_75t_R driving
-the pin, as sign-off of release 1.2 measured them:
+the pin, as sign-off of release 1.3 measured them:
 
 ==============  =========  =========  =========
 clock           SS         TT         FF
 ==============  =========  =========  =========
-``clk_core``    278.0 ps   212.8 ps   176.4 ps
-``clk_fabric``  146.3 ps   108.4 ps   87.9 ps
+``clk_core``    272.5 ps   209.6 ps   174.0 ps
+``clk_fabric``  122.1 ps   90.4 ps    73.2 ps
 ==============  =========  =========  =========
 
-Sign-off measured 44.3 ps of skew among the registers, and the project's
-clock tree check 337.0 ps of insertion at the slowest ``clk_core`` sink
-with the late derate (both at SS, release 1.2). The eight macros are
-clocked about 34 ps ahead of the registers' mean on purpose, which takes
+Sign-off measured 45.5 ps of skew among the registers, and the project's
+clock tree check 331.9 ps of insertion at the slowest ``clk_core`` sink
+with the late derate (both at SS, release 1.3). The eight macros are
+clocked about 38 ps ahead of the registers' mean on purpose, which takes
 part of their 50 ps input hold time off the data paths; from the earliest
-macro to the latest register the spread is 57.1 ps. The timing models
+macro to the latest register the spread is 58.9 ps. The timing models
 give the top's clock tree builder the block's clock tree paths without the
-derates, read from the released 1.2 models at a rising edge with 20 ps at
+derates, read from the released 1.3 models at a rising edge with 20 ps at
 the pin:
 
 ==============  ==================  ==================
 clock           SS, min to max      FF, min to max
 ==============  ==================  ==================
-``clk_core``    242.5 to 301.8 ps   155.2 to 197.7 ps
-``clk_fabric``  128.4 to 145.8 ps   80.9 to 90.5 ps
+``clk_core``    239.0 to 300.0 ps   151.0 to 200.6 ps
+``clk_fabric``  103.3 to 124.0 ps   63.3 to 77.4 ps
 ==============  ==================  ==================
 
-In release 1.0 these were 237.5 to 312.2 ps and 159.3 to 206.8 ps for
-``clk_core`` and 109.7 to 126.0 ps and 69.2 to 79.7 ps for ``clk_fabric``;
-they were not read from the 1.1 models.
+In release 1.2 these were 242.5 to 301.8 ps and 155.2 to 197.7 ps for
+``clk_core`` and 128.4 to 145.8 ps and 80.9 to 90.5 ps for ``clk_fabric``.
 
 Port timing
 -----------
@@ -287,7 +304,7 @@ sits across the controller, which the 560 ps output budget allows for.
 
 The slacks below are what the block leaves at each port within these
 budgets, timed by the router on the routed database with the sign-off
-extraction (``make views_readback``, release 1.2), worst of each group.
+extraction (``make views_readback``, release 1.3), worst of each group.
 The hand-off constraints give the same slack as the working constraints
 at every port, to 0.00 ps. The model columns time the timing model in place
 of the block with the same budgets, the reference register's arrival at the
@@ -305,12 +322,12 @@ Functional mode:
 ports                          setup, SS   hold, FF  setup, SS   hold, FF
                                block       block     model       model
 =============================  ==========  ========  ==========  ========
-``rec_data``                   311.7 ps    14.5 ps   311.9 ps    14.2 ps
-``rec_valid``                  27.5 ps     19.5 ps   27.7 ps     19.2 ps
-``rec_ready``                  401.2 ps    27.4 ps   385.0 ps    19.1 ps
-``desc_ready``                 147.1 ps    25.3 ps   147.2 ps    25.4 ps
-``desc_valid``                 441.7 ps    42.2 ps   381.7 ps    13.3 ps
-``desc_data``                  345.9 ps    50.9 ps   301.2 ps    22.1 ps
+``rec_data``                   278.0 ps    11.6 ps   278.2 ps    11.4 ps
+``rec_valid``                  24.7 ps     37.5 ps   24.9 ps     37.2 ps
+``rec_ready``                  410.9 ps    29.4 ps   393.9 ps    20.6 ps
+``desc_ready``                 180.0 ps    23.5 ps   180.2 ps    23.4 ps
+``desc_valid``                 410.2 ps    26.4 ps   388.1 ps    12.5 ps
+``desc_data``                  329.1 ps    30.5 ps   307.4 ps    16.9 ps
 =============================  ==========  ========  ==========  ========
 
 Shift mode (setup against the 10 ns shift clock):
@@ -319,19 +336,19 @@ Shift mode (setup against the 10 ns shift clock):
 ports                          setup, SS   hold, FF  setup, SS   hold, FF
                                block       block     model       model
 =============================  ==========  ========  ==========  ========
-``scan_in[11:0]``              6,582.9 ps  23.2 ps   6,580.6 ps  23.0 ps
-``scan_out[11:0]``             6,551.5 ps  30.4 ps   6,531.1 ps  18.7 ps
-``scan_in[15:12]``             6,757.8 ps  12.9 ps   6,757.4 ps  13.1 ps
-``scan_out[15:12]``            6,635.2 ps  56.4 ps   6,617.9 ps  47.4 ps
+``scan_in[11:0]``              6,643.2 ps  10.5 ps   6,639.8 ps  10.4 ps
+``scan_out[11:0]``             6,467.5 ps  29.7 ps   6,443.7 ps  16.0 ps
+``scan_in[15:12]``             6,760.9 ps  12.9 ps   6,760.0 ps  13.5 ps
+``scan_out[15:12]``            6,631.1 ps  46.2 ps   6,621.3 ps  36.6 ps
 =============================  ==========  ========  ==========  ========
 
-In release 1.1 the functional hold slack through the fast model was 5.9 ps
-at ``desc_data``, 11.8 ps at ``desc_valid`` and 9.9 ps at ``rec_data``;
-shift mode was not read back through the models before release 1.2.
+In release 1.2 the least hold slack through the fast model was 13.1 ps at
+``scan_in[15:12]`` and 13.3 ps at ``desc_valid``, and in release 1.1 5.9 ps
+at ``desc_data``.
 
 The sign-off timer, with the working constraints, reads the block's worst
-setup slack as 25.2 ps at SS and its worst hold slack as 4.2 ps at FF
-(release 1.2; 26.0 and 4.2 ps in release 1.1). Flat timing at the top can
+setup slack as 24.7 ps at SS and its worst hold slack as 2.7 ps at FF
+(release 1.3; 25.2 and 4.2 ps in release 1.2). Flat timing at the top can
 take 4 to 6 ps of hold inside a block; every port keeps more than 10 ps
 through the fast model. In functional mode the scan ports are bounded to
 1 ns and have no hold check.
@@ -379,26 +396,26 @@ Scan is full and muxed-D, in 16 chains: 12 in the core clock domain
 (``scan_in[15:12]`` to ``scan_out[15:12]``). Each chain stays within one
 domain, so no lockup latch is needed. The scan flops have only an inverted
 output, so each chain inverts along its length. The chain lengths of
-release 1.0 are:
+release 1.3 are:
 
 ==========================  ===========  ======
 chains                      domain       flops
 ==========================  ===========  ======
-0, 1, 2, 4, 5, 7, 8, 10     clk_core     776
-3, 6, 9, 11                 clk_core     777
-12, 13, 14                  clk_fabric   182
-15                          clk_fabric   183
+0, 4                        clk_core     913
+1 to 3, 5 to 11             clk_core     914
+12                          clk_fabric   182
+13, 14, 15                  clk_fabric   183
 ==========================  ===========  ======
 
-The 16 chains hold all 10,045 registers, so a full load takes 777 shift
-cycles.
+The 16 chains hold all 11,659 registers and the 38 spare flops, so a full
+load takes 914 shift cycles.
 
 ``scan_en`` is 1 while the chains shift and must be 0 in functional mode. It
 selects the scan input of every flop, holds the clock gates open through
 their test inputs and holds the memories disabled, so that shift leaves
-their contents intact. It drives a tree of 518 buffers, one leaf for every
-30 enable pins, and the slow model asks for 828.7 ps of setup and the
-fast model for 37.9 ps of hold against ``clk_core`` (release 1.2, with
+their contents intact. It drives a tree of 581 buffers, one leaf for every
+30 enable pins, and the slow model asks for 689.5 ps of setup and the
+fast model for 45.3 ps of hold against ``clk_core`` (release 1.3, with
 20 ps transitions at both pins).
 ``scan_en`` must therefore change only under the 10 ns shift clock, and
 never within a functional cycle.
@@ -483,7 +500,7 @@ register's early and late arrival at its corner.
 
 ``make views_readback`` times the routed block under every hand-off file
 and under the working constraints, in both modes at SS and FF, and fails if
-any port's setup or hold slack differs by more than 1 ps (release 1.2:
+any port's setup or hold slack differs by more than 1 ps (release 1.3:
 0.00 ps at all 568 port checks of each corner); a spoiled copy of a file
 must make it fail (``make test_views_readback``).
 
@@ -508,13 +525,14 @@ area is the block's outline. Figures of paths through the macros rest on the
 macros' typical-only views and are estimates, at both corners.
 
 Timed in place of the block with the budgets of the hand-off constraints,
-the models reproduce the block's own slacks at the inputs within 2.3 ps
+the models reproduce the block's own slacks at the inputs within 3.4 ps
 (the most at the core scan inputs' setup in shift mode).
-At the outputs they read 3 to 60 ps less, for the reasons given under port
-timing. The least hold slack through the fast model is 13.1 ps at
-``scan_in[15:12]`` in shift mode, and in functional mode 13.3 ps at
-``desc_valid`` against 42.2 ps in the block, both timed by the router
-(release 1.2; release 1.1: ``desc_data``, 5.9 ps against 34.6 ps). At the
+At the outputs they read up to 54 ps less, for the reasons given under port
+timing. The least hold slack through the fast model is 10.4 ps at
+``scan_in[11:0]`` in shift mode, and in functional mode 11.4 ps at
+``rec_data`` against 11.6 ps in the block, both timed by the router
+(release 1.3; release 1.2: 13.1 ps at ``scan_in[15:12]`` and 13.3 ps at
+``desc_valid``). At the
 top, with the model in place of the block, the port budgets become numbers:
 each file's comments give the reference register's early and late arrival
 at its corner, to be added to an input's budget (late for setup, early for

@@ -118,3 +118,14 @@ placement overflow before routing and the global-route overflow after it.
      - n/a
      - 0
      - 8,156 cells, 27,413 core
+   * - :doc:`2026-12-24-release-1.3`
+     - 858685c (record run), 73b56e2 (clean clone, release bar), trials from 888591f
+     - sign-off, record
+     - 48,157
+     - +24.7
+     - 0
+     - n/a
+     - +2.7
+     - n/a
+     - 0
+     - 9,378 cells, 28,194 core
