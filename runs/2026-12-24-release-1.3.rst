@@ -89,7 +89,27 @@ Cell classes
         639  logic -> macro input      (709)
         350  flop -> scan input        (193)
 
-The specification's size table gives the classes at 16 and 32 entries.
+At 16 and 32 entries, synthesized (``make synth``, 6 threads, same RTL)
+and placed (release layouts 1.2 and 1.3, spare cells apart), by class:
+
+================================  ==========  ==========
+class                             16 (1.2)    32 (1.3)
+================================  ==========  ==========
+synthesized cells                 33,501      38,088
+synthesized registers             10,045      11,659
+area with macros, um2             13,871.0    14,675.5
+synthesized logic, placed         23,285      26,226
+flops                             10,045      11,659
+clock gates                       305         411
+repair of slew, load and fanout   5,031       5,709
+fanout trees                      21          49
+timing repair                     0           0
+hold buffers                      1,167       1,329
+scan enable tree                  518         581
+clock tree                        1,334       1,540
+port buffers                      101         99
+placed cells                      41,807      47,603
+================================  ==========  ==========
 
 Spare cells
 -----------
