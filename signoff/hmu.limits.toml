@@ -74,7 +74,8 @@ min = 990
 
 # outline: 52% starting utilization at an aspect ratio of 1.25:1; with
 # candidate lists of 32 entries the synthesized cells and macros take
-# 14,675 um2, which gives a die of about 29,700 um2
+# 14,675.5 um2, which gives a die of 192.132 x 154.44 um, 29,673 um2,
+# frozen for the changes built on it
 [[goal]]
 figure = "die_area_um2"
-max = 30000
+max = 29700
