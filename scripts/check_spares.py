@@ -41,6 +41,10 @@ def report(ok, item, detail):
         failures.append(item)
 
 
+def counted(number, word):
+    return f"{number} {word}" + ("" if number == 1 else "s")
+
+
 def read_settings(path, platform):
     env = dict(os.environ, PLATFORM_DIR=platform, FLOW_BUILD=".")
     script = ("source {%s}\n"
@@ -121,6 +125,54 @@ def read_def(path):
             "pins": pins, "blockages": blockages}
 
 
+def read_changes(path):
+    """Rows of a change list, with the lines that are neither a use nor a cut."""
+    uses, cuts, unread = [], [], []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.replace("\\", "").split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "use" and len(words) >= 6:
+                uses.append((number, *words[1:6]))
+            elif words[0] == "cut" and len(words) >= 6:
+                cuts.append((number, *words[1:6]))
+            else:
+                unread.append(f"line {number} unread ({' '.join(words)})")
+    return uses, cuts, unread
+
+
+def free_sites(rows, sizes, keepouts):
+    """Centres of the row sites clear of the keep-outs, one array a row."""
+    found = []
+    for site, x, y, count, step in rows:
+        height = sizes[site][1]
+        xs = x + (np.arange(count) + 0.5) * step
+        center_y = y + height / 2
+        free = np.ones(count, dtype=bool)
+        for x0, y0, x1, y1 in keepouts:
+            if y0 < center_y < y1:
+                free &= ~((xs > x0) & (xs < x1))
+        if free.any():
+            found.append((xs[free], center_y))
+    return found
+
+
+def reach(sites, points):
+    """Farthest site from its nearest point, x plus y, with that site and point."""
+    point_x = np.array([p[0] for p in points])
+    point_y = np.array([p[1] for p in points])
+    worst = (-1.0, None, None)
+    for xs, center_y in sites:
+        distance = np.abs(xs[:, None] - point_x[None, :]) + np.abs(center_y - point_y)[None, :]
+        nearest = distance.min(axis=1)
+        index = int(nearest.argmax())
+        if nearest[index] > worst[0]:
+            worst = (float(nearest[index]), (float(xs[index]), center_y),
+                     points[int(distance[index].argmin())][2])
+    return worst
+
+
 def drive_of(master):
     return int(re.search(SIZE, master).group(1))
 
@@ -142,6 +194,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--report", help="group table of the spares stage")
+    parser.add_argument("--changes", help="change list of a metal-only change")
     args = parser.parse_args()
 
     settings = read_settings(args.settings, args.platform)
@@ -225,6 +278,48 @@ def main():
     if not groups:
         return finish()
 
+    # change list
+    uses = {}
+    used_cells = set()
+    if args.changes:
+        try:
+            rows, cuts, wrong = read_changes(args.changes)
+        except (OSError, UnicodeDecodeError) as error:
+            rows, cuts, wrong = [], [], [str(error)]
+        group_of = {m: g for g, members in groups.items() for m in members}
+        for number, group, cell, master, pin, net in rows:
+            where = f"line {number} {cell}/{pin}"
+            if cell not in components:
+                wrong.append(f"{where}, no such cell")
+            elif cell not in group_of:
+                wrong.append(f"{where}, no spare cell")
+            elif group_of[cell] != group:
+                wrong.append(f"{where}, in {group_of[cell]}, not {group}")
+            elif components[cell]["master"] != master:
+                wrong.append(f"{where}, a {components[cell]['master']}, not {master}")
+            elif re.match(TIE, master):
+                wrong.append(f"{where}, the tie cell of its group")
+            elif directions[master].get(pin) not in ("INPUT", "OUTPUT"):
+                wrong.append(f"{where}, no signal pin of {master}")
+            elif re.match(FLOP, master) and pin in FLOP_LINKS:
+                wrong.append(f"{where}, stays on its clock, enable or chain")
+            elif uses.get((cell, pin), net) != net:
+                wrong.append(f"{where}, listed on {uses[(cell, pin)]} and on {net}")
+            else:
+                uses[(cell, pin)] = net
+                used_cells.add(cell)
+        report(not wrong, "changes", f"{counted(len(rows), 'use')} of {counted(len(used_cells), 'spare cell')} "
+               f"and {counted(len(cuts), 'cut')} in {args.changes}" + (f", wrong: {wrong[:5]}" if wrong else ""))
+
+    def drives(instance, pin):
+        if instance == "PIN":
+            return design["pins"].get(pin) == "INPUT"
+        return directions.get(components.get(instance, {}).get("master"), {}).get(pin) == "OUTPUT"
+
+    def on_chain(instance, pin):
+        return ((instance == "PIN" and pin.startswith("scan_out"))
+                or (components.get(instance, {}).get("master", "").startswith("SDFH") and pin == "SI"))
+
     # contents
     wrong = []
     for group, members in sorted(groups.items()):
@@ -266,21 +361,35 @@ def main():
             flop = re.match(FLOP, master)
             for pin, direction in directions[master].items():
                 net = pins_of[member].get(pin)
-                if direction == "INPUT" and not (flop and pin in FLOP_LINKS) and net != tie_net:
-                    untied.append(f"{member}/{pin} on {net}")
-                if direction == "OUTPUT" and net is not None and member not in tie:
-                    if flop:
-                        loads = scan_loads(net)
-                        bad = [f"{i}/{p}" for i, p in loads
-                               if not ((i == "PIN" and p.startswith("scan_out"))
-                                       or (components.get(i, {}).get("master", "").startswith("SDFH") and p == "SI"))]
+                listed = uses.get((member, pin))
+                if direction == "INPUT" and not (flop and pin in FLOP_LINKS):
+                    if listed is not None and net != listed:
+                        untied.append(f"{member}/{pin} on {net}, listed on {listed}")
+                    elif listed is None and net != tie_net:
+                        untied.append(f"{member}/{pin} on {net}")
+                if direction == "OUTPUT" and member not in tie:
+                    if listed is not None:
+                        others = [f"{i}/{p}" for i, p in design["nets"].get(net, [])
+                                  if (i, p) != (member, pin) and drives(i, p)]
+                        if net != listed:
+                            used.append(f"{member}/{pin} on {net}, listed on {listed}")
+                        elif others:
+                            used.append(f"{member}/{pin} shares {net} with {others[:3]}")
+                        elif flop and not any(on_chain(i, p) for i, p in scan_loads(net)):
+                            used.append(f"{member}/{pin} no longer drives its scan chain")
+                    elif net is None:
+                        continue
+                    elif flop:
+                        bad = [f"{i}/{p}" for i, p in scan_loads(net) if not on_chain(i, p)]
                         if bad:
                             used.append(f"{member}/{pin} drives {bad[:3]}")
                     elif len(design["nets"][net]) > 1:
                         used.append(f"{member}/{pin} on {net}")
     report(not untied, "ties", "every input held low by the tie cell of its group"
+           + (" or on its listed net" if args.changes else "")
            + (f", not so: {untied[:5]}" if untied else ""))
-    report(not used, "outputs", "gate outputs open, flop outputs on the scan chains only"
+    report(not used, "outputs", "gate outputs open" + (" or on their listed nets" if args.changes else "")
+           + ", flop outputs on the scan chains" + (" and their listed loads" if args.changes else " only")
            + (f", used: {used[:5]}" if used else ""))
 
     # flops
@@ -288,6 +397,7 @@ def main():
                  if re.match(r"(SDF|DFF)", c["master"]) and not name.startswith(PREFIX)}
     problems = []
     clocks = defaultdict(int)
+    flop_clock = {}
     for group in sorted(flop_groups):
         for member in groups[group]:
             if not re.match(FLOP, components[member]["master"]):
@@ -295,6 +405,7 @@ def main():
             pins = pins_of[member]
             port = source_port(pins.get("CLK"))
             clocks[port] += 1
+            flop_clock[member] = port
             if port not in CLOCK_PORTS:
                 problems.append(f"{member} clocked from {port}")
             neighbours = [i for i, p in design["nets"].get(pins.get("CLK"), []) if i in registers]
@@ -308,6 +419,17 @@ def main():
     report(not problems, "flops", f"{sum(clocks.values())} spare flops, "
            + ", ".join(f"{n} on {c}" for c, n in sorted(clocks.items(), key=lambda i: str(i[0])))
            + (f", faults: {problems[:5]}" if problems else ""))
+
+    # cells used and left
+    for group, members in sorted(groups.items()):
+        taken = sorted(m for m in members if m in used_cells)
+        if taken:
+            report(True, f"used/{group}", f"{len(taken)} of {len(members)} cells used "
+                   f"({', '.join(taken)}), {len(members) - len(taken)} left")
+    total = sum(len(m) for m in groups.values())
+    report(True, "used", f"{counted(len(used_cells), 'cell')} used in "
+           f"{counted(len({g for g, m in groups.items() if used_cells & set(m)}), 'group')}, "
+           f"{total - len(used_cells)} of {total} left")
 
     # placement
     macros = [box_of(c, sizes) for c in components.values()
@@ -334,34 +456,33 @@ def main():
         if boxes:
             centers.append(((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
                             (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2, group))
-    if not design["rows"] or not centers:
-        report(False, "reach", f"{len(design['rows'])} rows and {len(centers)} placed groups in the DEF")
+    sites = free_sites(design["rows"], sizes, keepouts)
+    if not sites or not centers:
+        report(False, "reach", f"{len(sites)} rows with free sites and {len(centers)} placed groups in the DEF")
         return finish()
-    group_x = np.array([c[0] for c in centers])
-    group_y = np.array([c[1] for c in centers])
-    worst = (-1.0, None, None)
-    sites = 0
-    for site, x, y, count, step in design["rows"]:
-        height = sizes[site][1]
-        xs = x + (np.arange(count) + 0.5) * step
-        center_y = y + height / 2
-        free = np.ones(count, dtype=bool)
-        for x0, y0, x1, y1 in keepouts:
-            if y0 < center_y < y1:
-                free &= ~((xs > x0) & (xs < x1))
-        xs = xs[free]
-        if not len(xs):
+    distance, (x, y), group = reach(sites, centers)
+    report(distance <= REACH, "reach", f"{sum(len(xs) for xs, _ in sites)} sites, farthest {distance:.2f} um "
+           f"from a group (site at {x:.3f} {y:.3f} um, nearest {group}), at most {REACH}")
+
+    # reach of the unused cells of each kind, from their centres
+    left = sorted(m for members in groups.values() for m in members
+                  if m not in used_cells and components[m]["x"] is not None and components[m]["master"] in sizes)
+    kinds = [(label.split()[0], label, [m for m in left if re.match(pattern, components[m]["master"])
+                                        and drive_of(components[m]["master"]) >= drive])
+             for label, pattern, _, drive in CONTENTS]
+    kinds += [(f"flop_{clock}", f"scan flop on {clock}", [m for m in left if flop_clock.get(m) == clock])
+              for clock in CLOCK_PORTS]
+    for key, label, members in kinds:
+        if not members:
+            report(False, f"reach/{key}", f"no unused {label} left")
             continue
-        sites += len(xs)
-        distance = np.abs(xs[:, None] - group_x[None, :]) + np.abs(center_y - group_y)[None, :]
-        nearest = distance.min(axis=1)
-        index = int(nearest.argmax())
-        if nearest[index] > worst[0]:
-            worst = (float(nearest[index]), (float(xs[index]), center_y),
-                     centers[int(distance[index].argmin())][2])
-    distance, (x, y), group = worst
-    report(distance <= REACH, "reach", f"{sites} sites, farthest {distance:.2f} um from a group "
-           f"(site at {x:.3f} {y:.3f} um, nearest {group}), at most {REACH}")
+        points = []
+        for member in members:
+            x0, y0, x1, y1 = box_of(components[member], sizes)
+            points.append(((x0 + x1) / 2, (y0 + y1) / 2, member))
+        distance, (x, y), nearest = reach(sites, points)
+        report(True, f"reach/{key}", f"{label}, {len(points)} left, farthest site {distance:.2f} um away "
+               f"(at {x:.3f} {y:.3f} um, nearest {nearest})")
     return finish()
 
 

@@ -13,6 +13,8 @@ DERATE_SDCS ?= constraints/hmu_func.sdc constraints/hmu_shift.sdc
 # the newer of the final and the placed layout
 SPARES_DEF ?= $(or $(shell ls -t $(FLOW_DIR)/final.def $(FLOW_DIR)/placed.def 2>/dev/null | head -1),$(FLOW_DIR)/placed.def)
 SPARES_REPORT ?= $(FLOW_DIR)/reports/spares.txt
+# change list of a metal-only change, none for the release itself
+SPARES_CHANGES ?=
 
 CELL_MODELS := $(OWN_DIR)/cells.v
 MACRO_MODELS := models/fakeram_256x128.sv models/fakeram_256x64.sv
@@ -57,8 +59,9 @@ check_derates: scripts/check_derates.tcl $(DERATE_SDCS)
 check_spares: scripts/check_spares.py
 	$(call need,$(SPARES_DEF))
 	$(call need,$(SPARES_REPORT))
+	$(if $(SPARES_CHANGES),$(call need,$(SPARES_CHANGES)))
 	python3 scripts/check_spares.py --def $(SPARES_DEF) --report $(SPARES_REPORT) \
-	  --settings $(FLOW_SETTINGS) --platform $(PLATFORM_DIR)
+	  $(if $(SPARES_CHANGES),--changes $(SPARES_CHANGES)) --settings $(FLOW_SETTINGS) --platform $(PLATFORM_DIR)
 
 # the testbench under the simulator with the RTL's own assertions on, which
 # the sign-off command's build leaves out; two runs load the table pipeline
