@@ -21,8 +21,10 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include views/views.mk
+include eco/eco.mk
 
-# continuous integration: function, then the flow through placement with its
+# continuous integration: function on the design with the metal-only change
+# applied, then the flow of the frozen design through placement with its
 # checks, the equivalence of the placed netlist, the early constraint run and
 # the project's own checks on the placed design
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
@@ -43,8 +45,8 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci_function:
-	signoff run signoff/hmu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
+ci_function: eco_source
+	signoff run signoff/hmu_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
 
 ci_place: place
 
@@ -62,28 +64,44 @@ ci_own_checks: own_checks
 
 ci_test_own_checks: test_own_checks
 
-# the whole block from a clean checkout to GDS and its hand-off views, the
-# sign-off command on it, and the project's own checks on the final layout
-FINAL_CHECKS := check_floorplan test_check_floorplan check_clock_tree check_clock_layers \
-  test_clock_checks own_checks test_own_checks check_spares test_check_spares views_readback \
-  test_views_readback
+# the whole release from a clean checkout: the layout of release 1.3,
+# rebuilt by its own flow at its thread count, with its views; the
+# metal-only change on it, with its views; the sign-off command on both
+# configurations; the project's own checks on the changed layout, and the
+# floorplan and digest checks on the base
+ECO_CHECKS := check_clock_tree check_clock_layers test_clock_checks own_checks test_own_checks \
+  check_spares test_check_spares views_readback test_views_readback
+BASE_CHECKS := check_floorplan test_check_floorplan test_eco_digests
 
 .PHONY: signoff
 
-signoff: $(FLOW_DIR)/final.gds views
+signoff: eco_base eco_digests eco_synth
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory eco_views
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	signoff run signoff/hmu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_OUT)/signoff.log || status=$$?; \
-	verdict=$$(grep -v '^$$' $(SIGNOFF_OUT)/signoff.log | tail -1); \
+	for config in hmu hmu_eco; do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 \
+	    | tee $(SIGNOFF_OUT)/signoff_$$config.log || status=$$?; \
+	done; \
 	passed=0; failed=0; \
-	for check in $(FINAL_CHECKS); do \
-	  echo "== $$check"; \
-	  if $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FLOW_DIR)/final.v \
-	    VT_NETLIST=$(FLOW_DIR)/final.v DERATE_DATABASE=$(FLOW_DIR)/10_final.odb; then \
+	for check in $(ECO_CHECKS); do \
+	  echo "== $$check (change)"; \
+	  if $(MAKE) --no-print-directory -C $(ECO_SOURCE) $(ECO_CHECK_FLAGS) $$check; then \
+	    passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$check failed"; fi; \
+	done; \
+	for check in $(BASE_CHECKS); do \
+	  echo "== $$check (base)"; \
+	  if $(MAKE) --no-print-directory $$check; then \
 	    passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "== $$check failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
-	echo "sign-off command: $$verdict (exit $$status)"; \
-	case "$$verdict" in "SIGNOFF PASS"*) ;; *) exit 1;; esac; \
-	test $$status -eq 0 -a $$failed -eq 0
+	verdicts=0; \
+	for config in hmu hmu_eco; do \
+	  verdict=$$(grep -v '^$$' $(SIGNOFF_OUT)/signoff_$$config.log | tail -1); \
+	  echo "sign-off command, $$config: $$verdict"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) verdicts=1;; esac; \
+	done; \
+	test $$status -eq 0 -a $$failed -eq 0 -a $$verdicts -eq 0

@@ -1,0 +1,128 @@
+source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+
+define_corners slow fast
+foreach lib $liberty_files {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_liberty_files {
+  read_liberty -corner fast $lib
+}
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $eco_dir/final.def
+
+write_db $eco_dir/10_final.odb
+write_verilog -remove_cells [concat $fill_cells $tap_master] $eco_dir/final.v
+
+set reports $eco_dir/reports
+file mkdir $reports
+drt::check_drc -output_file $reports/final_drc.rpt
+set antennas [check_antennas -report_file $reports/antenna.rpt]
+puts "eco: antenna violations: $antennas"
+set wiring [check_wiring -verbose]
+puts "eco: wiring faults: $wiring"
+
+# both modes on the extracted wires, as the flow's finish times them
+source [file join [file dirname [info script]] .. flow modes.tcl]
+extract_parasitics -ext_model_file $rc_rules
+write_spef $eco_dir/final.spef
+foreach scene {slow fast shift_slow shift_fast} {
+  read_spef -corner $scene $eco_dir/final.spef
+}
+
+# every path through a net that the change drew, at each scene
+set block [ord::get_db_block]
+set names [split [string trim [read [open $eco_dir/touched_nets.txt]]] "\n"]
+set ports [concat [get_ports -quiet *]]
+set failed 0
+set table [open $reports/new_paths.txt w]
+puts $table [format "%-24s %-6s %-12s %9s  %-40s %s" net check scene slack_ps startpoint endpoint]
+foreach name $names {
+  set net [$block findNet $name]
+  set pin ""
+  set constant 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set constant [string match TIE* [[[$iterm getInst] getMaster] getName]]
+    }
+  }
+  if {$pin eq ""} {
+    puts $table "FAIL $name has no driver"
+    incr failed
+    continue
+  }
+  foreach {check delay scenes} {setup max {slow shift_slow} hold min {fast shift_fast}} {
+    foreach scene $scenes {
+      set paths [find_timing_paths -through [get_pins $pin] -path_delay $delay -corner $scene]
+      if {![llength $paths]} {
+        if {$constant} {
+          puts $table [format "%-24s %-6s %-12s %9s" $name $check $scene tie]
+        } else {
+          puts $table [format "%-24s %-6s %-12s %9s  FAIL untimed" $name $check $scene -]
+          incr failed
+        }
+        continue
+      }
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      set start [get_full_name [get_property $path startpoint]]
+      set end [get_full_name [get_property $path endpoint]]
+      set at_port [expr {[llength [get_ports -quiet $start]] || [llength [get_ports -quiet $end]]}]
+      if {$check eq "setup"} {
+        set limit $eco_setup_margin
+      } elseif {$at_port} {
+        set limit $eco_port_hold_margin
+      } else {
+        set limit $eco_hold_margin
+      }
+      set mark ""
+      if {$slack < $limit} {
+        set mark "  FAIL under $limit"
+        incr failed
+      }
+      puts $table [format "%-24s %-6s %-12s %9.1f  %-40s %s%s" $name $check $scene $slack $start $end $mark]
+    }
+  }
+}
+
+# slew, load and fanout on the pins of the touched nets
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.txt
+set limits [open $reports/limits.txt]
+foreach line [split [read $limits] "\n"] {
+  if {[regexp {^(\S+)\s.*VIOLATED} $line -> pin_name] && [llength [get_pins -quiet $pin_name]]} {
+    set net_name [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
+    if {[lsearch -exact $names $net_name] >= 0} {
+      puts $table "FAIL limit at $pin_name on $net_name: [string trim $line]"
+      incr failed
+    }
+  }
+}
+close $limits
+close $table
+puts [exec cat $reports/new_paths.txt]
+
+set summary [open $reports/final_summary.txt w]
+foreach corner {slow fast shift_slow shift_fast} {
+  foreach clock [get_clocks *] {
+    set clock_name [get_name $clock]
+    foreach {kind delay} {setup max hold min} {
+      set paths [find_timing_paths -path_delay $delay -path_group $clock_name -corner $corner]
+      if {[llength $paths]} {
+        puts $summary [format "%s slack %s %s: %.1f" $kind $clock_name $corner \
+          [get_property [lindex $paths 0] slack]]
+      }
+    }
+  }
+}
+close $summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/final_summary.txt
+puts [exec cat $reports/final_summary.txt]
+
+if {$failed} {
+  puts "eco: $failed new or rerouted paths miss their margin"
+  exit 1
+}
