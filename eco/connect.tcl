@@ -593,5 +593,26 @@ puts $summary [format "%-8s %-24s driver %-28s" response [$response_net getName]
 close $summary
 puts [exec cat $report_dir/signals.txt]
 
+# distance from each used spare to the pins that it drives
+set loads [open $report_dir/spare_loads.txt w]
+puts $loads [format "%-20s %-4s %-22s %-34s %s" cell pin net load distance_um]
+foreach {group_name name pin net} [concat $plan [list $group $flop_cell QN $flop_output]] {
+  set inst [spare $group_name $name]
+  set iterm [$inst findITerm $pin]
+  if {![$iterm isOutputSignal]} {
+    continue
+  }
+  lassign [center $inst] x y
+  foreach load [$net getITerms] {
+    if {$load eq $iterm} {
+      continue
+    }
+    lassign [center [$load getInst]] lx ly
+    puts $loads [format "%-20s %-4s %-22s %-34s %.2f" [$inst getName] $pin [$net getName] \
+      "[plain [[$load getInst] getName]]/[[$load getMTerm] getName]" [expr {double(abs($lx - $x) + abs($ly - $y)) / $dbu}]]
+  }
+}
+close $loads
+
 write_db $eco_dir/1_connect.odb
 write_def $eco_dir/1_connect.def

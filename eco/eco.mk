@@ -73,8 +73,7 @@ $(ECO_FLOW)/final.def $(ECO_FLOW)/10_final.odb $(ECO_FLOW)/final.v &: $(ECO_STAR
 eco_gds: $(ECO_FLOW)/final.gds
 
 $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def flow/gds.py
-	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) -o $(ECO_FLOW)/final.def -o $(ECO_FLOW)/9_eco.odb \
-	  $(ECO_FLOW)/final.gds
+	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) -o $(ECO_FLOW)/9_eco.odb $(ECO_FLOW)/final.gds
 
 eco_digests: $(ECO_FLOW)/final.gds scripts/base_digest.py $(ECO_DIGESTS)
 	$(PYTHON_EXE) scripts/base_digest.py --gds $(ECO_FLOW)/final.gds --expect $(ECO_DIGESTS) \
@@ -116,11 +115,11 @@ test_eco_digests: scripts/base_digest.py $(ECO_DIGESTS)
 	done
 
 # the patched copy's own make, on the change's layout folder: views and
-# checks by the release's recipes; -o keeps it from remaking the layout,
-# which only the stage above writes, and the scan chains and spare groups
-# are those of the base
-ECO_CHECK_FLAGS = BUILD_DIR=$(CURDIR)/$(ECO_DIR) THREADS=$(BASE_THREADS) \
-  $(foreach file,final.def 10_final.odb final.v final.gds,-o $(CURDIR)/$(ECO_FLOW)/$(file)) \
+# checks by the release's recipes; the routed stage that the flow would
+# start from is taken as old, so that the copy never lays out the design
+# again, while its views follow the change's database; the scan chains and
+# spare groups are those of the base
+ECO_CHECK_FLAGS = BUILD_DIR=$(CURDIR)/$(ECO_DIR) THREADS=$(BASE_THREADS) -o $(CURDIR)/$(ECO_FLOW)/9_eco.odb \
   SCAN_NETLIST=$(CURDIR)/$(ECO_FLOW)/final.v SCAN_CHAINS=$(CURDIR)/$(FLOW_DIR)/reports/scan_chains.txt \
   VT_NETLIST=$(CURDIR)/$(ECO_FLOW)/final.v DERATE_DATABASE=$(CURDIR)/$(ECO_FLOW)/10_final.odb \
   SPARES_DEF=$(CURDIR)/$(ECO_FLOW)/final.def SPARES_REPORT=$(CURDIR)/$(FLOW_DIR)/reports/spares.txt \

@@ -8,11 +8,91 @@ foreach lib $liberty_files {
 foreach lib $fast_liberty_files {
   read_liberty -corner fast $lib
 }
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
+read_db $eco_dir/1_connect.odb
+
+# the touched nets take their wires from the spliced DEF, encoded into the
+# connected base, so that the database keeps the base's order of pins and
+# the views written from it compare with the released ones line by line
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set handle [open $eco_dir/final.def]
+set text [read $handle]
+close $handle
+set nets_start [string first "\nNETS " $text]
+set handle [open $eco_dir/touched_nets.txt]
+set names [split [string trim [read $handle]] "\n"]
+close $handle
+
+proc encode_wire {net statement} {
+  set routed [string first "+ ROUTED" $statement]
+  if {$routed < 0} {
+    return
+  }
+  set body [string map {( " ( " ) " ) "} [string range $statement [expr {$routed + 8}] end]]
+  set tokens [regexp -all -inline {\S+} $body]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  set index 0
+  set new_path 1
+  while {$index < [llength $tokens]} {
+    set token [lindex $tokens $index]
+    if {$token eq "NEW"} {
+      set new_path 1
+      incr index
+    } elseif {$new_path} {
+      $encoder newPath [$::tech findLayer $token] ROUTED
+      set new_path 0
+      incr index
+    } elseif {$token eq "("} {
+      lassign [lrange $tokens [expr {$index + 1}] [expr {$index + 3}]] x y extension
+      if {$x eq "*"} {
+        set x $last_x
+      }
+      if {$y eq "*"} {
+        set y $last_y
+      }
+      if {$extension eq ")"} {
+        $encoder addPoint $x $y
+        incr index 4
+      } else {
+        $encoder addPoint $x $y $extension
+        incr index 5
+      }
+      set last_x $x
+      set last_y $y
+    } elseif {$token eq "RECT"} {
+      $encoder addRect {*}[lrange $tokens [expr {$index + 2}] [expr {$index + 5}]]
+      incr index 7
+    } else {
+      set via [$::tech findVia $token]
+      if {$via eq "NULL"} {
+        error "eco: unread word $token in the wire of [$net getName]"
+      }
+      $encoder addTechVia $via
+      incr index
+    }
+  }
+  $encoder end
 }
-read_def $eco_dir/final.def
+
+foreach name $names {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set at [string first "\n    - $name (" $text $nets_start]
+  if {$at < 0} {
+    error "eco: $name is not in the spliced DEF"
+  }
+  encode_wire $net [string range $text $at [expr {[string first ";" $text $at] - 1}]]
+}
+
+# the database must give the spliced DEF back byte for byte
+write_def $eco_dir/check.def
+if {[catch {exec cmp -s $eco_dir/check.def $eco_dir/final.def}]} {
+  error "eco: the database does not give the spliced DEF back"
+}
+file delete $eco_dir/check.def
 
 write_db $eco_dir/10_final.odb
 write_verilog -remove_cells [concat $fill_cells $tap_master] $eco_dir/final.v
