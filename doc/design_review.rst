@@ -5,8 +5,10 @@ The plan of the HMU was reviewed before design work against the
 requirements alone. Each fault below was shown by a concrete case. The fix is
 part of the specification, and the last column names the bench run
 (``+test=NAME``) or the flow run that covers it. Cases R2-1 to R2-4 came from
-a second reading of the plan, and DR-14 to DR-17 from the review of the
-changes of release 1.3 (lists of 32 entries, a new outline and spare cells).
+a second reading of the plan, DR-14 to DR-17 from the review of the
+changes of release 1.3 (lists of 32 entries, a new outline and spare cells),
+and DR-18 to DR-22 from the review of release 1.4 (a sticky STATUS bit made
+as a metal-only change on the layout of release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -170,6 +172,68 @@ changes of release 1.3 (lists of 32 entries, a new outline and spare cells).
        layers.
      - run record of release 1.3: both digests and the clean-clone
        comparison
+   * - DR-18
+     - With the change made in place, the synthesis of the new RTL feeds the
+       flow, so ``make signoff`` builds a new layout from the floorplan
+       instead of the metal-only one, and continuous integration places a
+       design that is never built.
+     - high
+     - The RTL, scripts and configuration of release 1.3 stay, so make
+       rebuilds its layout; the change is a patch applied to a copy, which is
+       synthesized in its own folder; the stage writes to its own folder and
+       has its own configuration (``hmu_eco``, limits equal to ``hmu``'s)
+       with a ``[frozen]`` table and its own goals.
+     - ``make signoff`` on a clean clone runs both configurations; the
+       stage's start check of the base's DEF and GDS digests, with the case
+       ``digests_start_moved_cell``
+   * - DR-19
+     - The spare check requires every spare input on its tie net and every
+       gate output open, so connecting one spare fails it and the release
+       run exits non-zero beside SIGNOFF PASS.
+     - high
+     - The check takes the change list: a listed pin may leave the tie net
+       and must be on exactly the listed net, any other use still fails, and
+       it reports cells used and left by group and the reach of what is
+       left by kind.
+     - ``check_spares`` on the changed layout with its change list; the
+       cases ``spares_output_used`` and ``spares_unlisted_use``, which must
+       fail
+   * - DR-20
+     - A register slot passes the ingress only with the table pipeline
+       empty, so a record's drop never meets a clearing write; a bench that
+       makes drops from records never reaches the same-cycle case, and a
+       fault planted there goes uncaught.
+     - high
+     - The interface states which meetings cannot occur. The bench makes
+       sweep drops with a full table and a small LIFETIME, steps the
+       clearing write across the last drop, checks DROP against
+       (DROPPED != 0) at quiet points and that it never falls without a
+       clear or a core reset.
+     - ``registers`` seed 5 (the DROP cases also run alone as
+       ``+test=drop_flag``); the planted fault ``drop_lost_at_clear`` of
+       the ``hmu_eco`` configuration fails that run
+   * - DR-21
+     - The new paths are short runs of x1 spare gates between registers
+       with up to 45.5 ps of skew, while sign-off hold is +2.7 ps, and the
+       routed repair and threshold recovery would add or change cells.
+     - medium
+     - The stage times every path through a touched net, setup at SS and
+       hold at FF in both modes, and stops below 5 ps of hold (12 ps at a
+       port) or 20 ps of setup; the spare flop is chosen by its clock
+       arrival against the registers on both sides; nothing else pads hold.
+     - the stage's table of new paths in the run record of release 1.4, and
+       sign-off timing of the ``hmu_eco`` configuration
+   * - DR-22
+     - The 1.3 base-layer digest counts M1 and V0; a route allowed on M1 can
+       add a patch at a spare pin, which the frozen check allows, while the
+       GDS no longer carries the 1.3 base. The grid also has rails and
+       straps on M1 to M5.
+     - medium
+     - The stage routes on M2 to M5 and V1 to V4 only, holds every other
+       net and touches no supply net, and checks the result's cells and the
+       merged masks of its base layers against those of release 1.3.
+     - the stage's digest check, with the case ``digests_m1_shape``; the
+       frozen check's layers M6 to M9 and V5 to V8
    * - R2-1
      - Cold fast-tier pages demoted in one epoch kept their fast tier until
        their next access and were chosen again every epoch, filling the list

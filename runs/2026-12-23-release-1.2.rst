@@ -10,10 +10,10 @@ its targets: the hold slack through the fast timing model at the ports
 constraints now give the working constraints' slack at every port and
 corner.
 
-The machine of release 1.1 was replaced, so the session began by rebuilding
-release 1.1's flow from a clean build folder at 6 threads. It gave the 1.1
-layout again, with the same cell classes (5,044 + 21 + 577 + 1,191), and
-that build was the base of every trial below.
+The machine of release 1.1 was replaced, so the work on release 1.2 began
+by rebuilding release 1.1's flow from a clean build folder at 6 threads. It
+gave the 1.1 layout again, with the same cell classes (5,044 + 21 + 577 +
+1,191), and that build was the base of every trial below.
 
 Targets
 -------

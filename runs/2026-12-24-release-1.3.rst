@@ -7,7 +7,7 @@ adds spare cells for metal-only changes. The record run was made in the
 working checkout of commit 858685c (``make signoff SIGNOFF_FLAGS=--record``)
 and gave SIGNOFF PASS with all 11 own checks passing; the release run on a
 clean clone is described at the end. The machine had been replaced, so
-every build of this session started from an empty build folder at 6
+every build for release 1.3 started from an empty build folder at 6
 threads.
 
 Outline
