@@ -110,7 +110,7 @@ fails = "bench:run/test=review_lists,seed=9"
 [[fault]]
 name = "drop_lost_at_clear"
 build = "make eco_source && patch -d build/eco/source -p1 < tests/cases/fault_drop_clear.patch"
-fails = "bench:run/test=drop_flag,seed=13"
+fails = "bench:run/test=registers,seed=5"
 
 # targets of the change
 [[goal]]
