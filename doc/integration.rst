@@ -8,7 +8,34 @@ from the controller's spine, and joins its supply at the M9 pins.
 Measured figures in this document come from the layout of release 1.3,
 the run named in the README, and from the sign-off of that layout, whose
 figures are recorded in the run record Release 1.3, except where a table
-names an earlier release. Each table names the corner and the source.
+names another release. Release 1.4 changes that layout in metal only, and
+its port and clock figures are those of release 1.3 to 0.1 ps (next
+section). Each table names the corner and the source.
+
+Changes from release 1.3 to release 1.4
+---------------------------------------
+
+Release 1.4 adds STATUS bit 3, DROP, which is 1 once a relink request has
+been dropped since DROPPED was last cleared (the interface of release 1.4,
+section Registers). It is drawn on spare cells of the release 1.3 layout,
+in metal only. For the controller top:
+
+* The outline, the pins, the supply pins, every cell and its place, M1 and
+  V0 are those of release 1.3. The change draws on M2 to M5 and V1 to V4,
+  beside the register unit, away from the pins.
+* The abstract of release 1.4 equals that of release 1.3 line for line.
+  The two timing models are re-released. Three arcs move by at most
+  0.03 ps: the output arcs of ``desc_valid`` and ``desc_data[39]`` and
+  the hold check of ``desc_ready``, each at both corners, from the
+  coupling of the new wires near the descriptor registers. The clock
+  tree paths and every other arc are unchanged.
+* The port slacks of the block and through both models, the clock
+  arrivals and the hand-off constraints are those of release 1.3 to
+  0.1 ps (``make eco_views``, item ``hand-off`` at 0.00 ps), so the tables
+  below stand for both releases.
+* One spare flop on ``clk_core`` (``spare_33_flop_1``) now holds DROP. It
+  was on its scan chain before and keeps its place there, so the chains'
+  lengths and orders are unchanged.
 
 Changes from release 1.2 to release 1.3
 ---------------------------------------
