@@ -112,6 +112,18 @@ name = "drop_lost_at_clear"
 build = "make eco_source && patch -d build/eco/source -p1 < tests/cases/fault_drop_clear.patch"
 fails = "bench:run/test=registers,seed=5"
 
+# a core reset that leaves STATUS.DROP set
+[[fault]]
+name = "drop_kept_through_reset"
+build = "make eco_source && patch -d build/eco/source -p1 < tests/cases/fault_drop_reset_kept.patch"
+fails = "bench:run/test=registers,seed=5"
+
+# a write to DROPPED that leaves STATUS.DROP set
+[[fault]]
+name = "drop_never_cleared"
+build = "make eco_source && patch -d build/eco/source -p1 < tests/cases/fault_drop_never_cleared.patch"
+fails = "bench:run/test=registers,seed=5"
+
 # targets of the change
 [[goal]]
 figure = "cells_added"
