@@ -22,12 +22,13 @@ ifeq ($(FLOW_DIR),$(BUILD_DIR)/flow)
 
 # a copy of the project with the change applied; files whose content did
 # not change keep their dates, so the copy's synthesis runs only when needed
+# (rsync without -t, since patch dates every file that it touches anew)
 eco_source:
 	rm -rf $(ECO_STAGING)
 	mkdir -p $(ECO_STAGING) $(ECO_SOURCE)
 	tar -c --exclude=./build --exclude=./.git . | tar -x -C $(ECO_STAGING)
 	patch -d $(ECO_STAGING) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
-	rsync -a --checksum --delete $(ECO_STAGING)/ $(ECO_SOURCE)/
+	rsync -rl --checksum --delete $(ECO_STAGING)/ $(ECO_SOURCE)/
 	rm -rf $(ECO_STAGING)
 	python3 eco/design_paths.py --copy $(ECO_SOURCE) --out $(ECO_DIR)/design.json
 
