@@ -68,14 +68,16 @@ ci_test_own_checks: test_own_checks
 # rebuilt by its own flow at its thread count, with its views; the
 # metal-only change on it, with its views; the sign-off command on both
 # configurations; the project's own checks on the changed layout, and the
-# floorplan and digest checks on the base
+# floorplan and digest checks on the base; the patched copy is made before
+# the change's layout, so that the copy's make finds that layout newer than
+# its own flow scripts
 ECO_CHECKS := check_clock_tree check_clock_layers test_clock_checks own_checks test_own_checks \
   check_spares test_check_spares views_readback test_views_readback
 BASE_CHECKS := check_floorplan test_check_floorplan test_eco_digests
 
 .PHONY: signoff
 
-signoff: eco_base eco_digests eco_synth
+signoff: eco_base eco_synth eco_digests
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory eco_views
 	mkdir -p $(SIGNOFF_OUT)

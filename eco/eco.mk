@@ -126,7 +126,7 @@ ECO_CHECK_FLAGS = BUILD_DIR=$(CURDIR)/$(ECO_DIR) THREADS=$(BASE_THREADS) -o $(CU
   SPARES_DEF=$(CURDIR)/$(ECO_FLOW)/final.def SPARES_REPORT=$(CURDIR)/$(FLOW_DIR)/reports/spares.txt \
   SPARES_CHANGES=$(CURDIR)/$(ECO_FLOW)/changes.txt
 
-eco_views: $(ECO_FLOW)/final.gds
+eco_views: eco_source $(ECO_FLOW)/final.gds
 	$(MAKE) --no-print-directory -C $(ECO_SOURCE) $(ECO_CHECK_FLAGS) views views_readback
 
 # the changed layout's netlist against the patched RTL
