@@ -57,8 +57,8 @@ data that is not a debug read. On the base these are:
 =======  ==============  ==============================================
 signal   net             found from
 =======  ==============  ==============================================
-drop0-2  ``_21989_``,    inverted copies of the three
-         ``_21990_``,    ``u_table.stat_dropped`` flops, the terms of
+drop0-2  ``_21989_``,    true copies of the three ``u_table.stat_dropped``
+         ``_21990_``,    flops (each an inverter after QN), the terms of
          ``_21991_``     the DROPPED counter's clock gate enable
 clear    ``_21984_``     the other term of that enable beside the reset
 reset    ``net176730``   a true copy of ``u_ingress.core_rst``
@@ -274,3 +274,24 @@ and on the three planted faults of the change's configuration. The own
 checks of the frozen design were not run again on the rebuilt base, which
 equals release 1.3 by its digests. The macro access count and the other
 items left open in release 1.3 were not taken up.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`` on a clean clone
+of commit 945c71d, with an empty home folder, took 58 minutes. The base's
+start check passed on all four digests, the change's DEF was the record
+run's byte for byte (sha256 d9e7b8219b74...), its change list and abstract
+equal too, and the result's check passed on the cells and the masks::
+
+   SIGNOFF PASS hmu: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS hmu_eco: 32 passed; not applicable: antenna, levels
+   12 passed, 0 failed
+
+The record check passed 17 of 17 figures for ``hmu`` and 18 of 18 for
+``hmu_eco``. A first release run, on a clean clone of commit 4aafadb,
+stopped after 14 minutes in ``make eco_views``: the patched copy was made
+after the change's layout, so the copy's make found its own flow scripts
+newer than that layout and tried to rebuild it from the routed stage,
+which the copy does not have (ORD-0007). Commit 945c71d makes the copy
+first; nothing else changed.

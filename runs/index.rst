@@ -129,3 +129,14 @@ placement overflow before routing and the global-route overflow after it.
      - n/a
      - 0
      - 9,378 cells, 28,194 core
+   * - :doc:`2026-12-24-release-1.4`
+     - 76a70d9 (record run), 945c71d (clean clone, release bar), trials from 77b45d9
+     - metal-only change, sign-off of both configurations, record
+     - 48,157
+     - +24.7
+     - 0
+     - n/a
+     - +2.7
+     - n/a
+     - 0
+     - 9,378 cells, 28,194 core

@@ -21,7 +21,7 @@ Releases are named by their commit; the history carries no tags.
 
 | release | commit | verdict of its release run on a clean clone | record |
 |---|---|---|---|
-| 1.4 | the commit that records its figures | release run not yet made; record run SIGNOFF PASS on both configurations, all 12 own checks passing | `runs/2026-12-24-release-1.4.rst` |
+| 1.4 | 945c71d | **SIGNOFF PASS** on both configurations (`hmu` 31 passed, `hmu_eco` 32 passed, frozen applicable), all 12 own checks passing | `runs/2026-12-24-release-1.4.rst` |
 | 1.3 | 73b56e2 | **SIGNOFF PASS** (31 passed), all 11 own checks passing | `runs/2026-12-24-release-1.3.rst` |
 | 1.2 | ad95c0b | **SIGNOFF PASS** (31 passed), all 9 own checks passing | `runs/2026-12-23-release-1.2.rst` |
 | 1.1 | d0b4a25 | **SIGNOFF PASS** (31 passed), all 8 own checks passing | `runs/2026-12-23-release-1.1.rst` |
@@ -60,6 +60,15 @@ minutes) in the working checkout of commit 76a70d9 gave **SIGNOFF PASS**
 on both configurations (`hmu`: 30 passed; `hmu_eco`: 31 passed, frozen
 applicable and passing), with all 12 own checks passing; the figures
 below come from it and from the views and own checks of the same run.
+`make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12` on a clean clone of
+commit 945c71d, with an empty home folder, rebuilt the base (its DEF and
+GDS digests those of release 1.3), the patched copy, the change (its DEF
+byte for byte the record run's, sha256 d9e7b821...) and both sets of
+views (the released abstract and models equal to the rebuilt ones) in 58
+minutes, and gave **SIGNOFF PASS** on both configurations (`hmu`: 31
+passed, record 17 of 17; `hmu_eco`: 32 passed, record 18 of 18, frozen 14
+of 14), with all 12 own checks passing. Commits after 945c71d change only
+the README, `runs/` and the run record.
 
 
 Each release rebuilds from a clean clone of its commit. With the tools of
@@ -67,14 +76,15 @@ Each release rebuilds from a clean clone of its commit. With the tools of
 
     git clone <repository> lisle-hmu
     cd lisle-hmu
-    git checkout <release>    # 1.3: 73b56e2, 1.2: ad95c0b, 1.1: d0b4a25, 1.0: 1dc8661
+    git checkout 945c71d      # 1.3: 73b56e2, 1.2: ad95c0b, 1.1: d0b4a25, 1.0: 1dc8661
     make signoff
 
-`make signoff` rebuilds the base from synthesis to GDS and its views (about
-10 minutes at 6 threads), the patched copy's synthesis (4 minutes), the
-change (about 5 minutes, most of it the two mask digests) and its views
-(8 minutes), then runs the sign-off command on both configurations (about
-30 minutes each with 12 jobs) and the own checks (about 15 minutes).
+`make signoff` rebuilds the base from synthesis to GDS and its views, the
+patched copy's synthesis, the change and its views (together about 15
+minutes at 6 threads on a clean clone, the change itself about 5 minutes,
+most of it the mask digests), then runs the sign-off command on both
+configurations (about 20 minutes each with 12 jobs) and the own checks
+(about 8 minutes); the release run took 58 minutes in all.
 `SIGNOFF_FLAGS=--release` adds the release bar, which also compares the
 project with the locked limits beside the clone. Each release's flow,
 settings and limits stand in its own commit.
@@ -82,7 +92,7 @@ settings and limits stand in its own commit.
 Targets of release 1.4 against release 1.3, on the bench's workload at the
 corners of the specification:
 
-| figure | target | release 1.3 (73b56e2) | release 1.4 (record run, 76a70d9) |
+| figure | target | release 1.3 (73b56e2) | release 1.4 (record run at 76a70d9, release 945c71d) |
 |---|---|---|---|
 | frozen check: cells added, removed, resized, moved | SIGNOFF PASS on both configurations, frozen applicable in `hmu_eco`; 0 / 0 / 0 / 0 | n/a | 0 / 0 / 0 / 0, frozen passing (base layers, pins, pin order, outline, clock tree, ports, M6 to M9 and V5 to V8 unchanged) |
 | nets rerouted; layers touched | measured; within M2-M5 and V1-V4 | n/a | 22 (11 new, 8 extended, the 2 tie nets and response bit 3's old net routed anew); M2-M5 and V1-V4 only, each net in the run record |
