@@ -31,7 +31,7 @@ SIGNOFF_OUT := $(BUILD_DIR)/signoff
 SIGNOFF_JOBS ?= 8
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-CI_STEPS := function place check_floorplan test_check_floorplan equiv_placed early own_checks test_own_checks
+CI_STEPS := function bench_900 place check_floorplan test_check_floorplan equiv_placed early own_checks test_own_checks
 
 .PHONY: ci $(addprefix ci_,$(CI_STEPS))
 
@@ -47,6 +47,9 @@ ci:
 
 ci_function: eco_source
 	signoff run signoff/hmu_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
+
+# the patched copy's bench at the 900 MHz grade's core period, and its guard
+ci_bench_900: bench_900 test_bench_guard
 
 ci_place: place
 

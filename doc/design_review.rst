@@ -7,8 +7,10 @@ part of the specification, and the last column names the bench run
 (``+test=NAME``) or the flow run that covers it. Cases R2-1 to R2-4 came from
 a second reading of the plan, DR-14 to DR-17 from the review of the
 changes of release 1.3 (lists of 32 entries, a new outline and spare cells),
-and DR-18 to DR-22 from the review of release 1.4 (a sticky STATUS bit made
-as a metal-only change on the layout of release 1.3).
+DR-18 to DR-22 from the review of release 1.4 (a sticky STATUS bit made as
+a metal-only change on the layout of release 1.3), and DR-23 to DR-28 from
+the review of release 2.0 (a 900 MHz grade on the same layout). The release
+2.0 rows other than DR-28 have no run yet.
 
 .. list-table::
    :header-rows: 1
@@ -234,6 +236,55 @@ as a metal-only change on the layout of release 1.3).
        merged masks of its base layers against those of release 1.3.
      - the stage's digest check, with the case ``digests_m1_shape``; the
        frozen check's layers M6 to M9 and V5 to V8
+   * - DR-23
+     - At 1.111 ns every path loses 139 ps, and release 1.3 met setup by
+       24.7 ps with several families closed by sizing and the repair's
+       buffer fallback near the 15% ceiling.
+     - high
+     - The release 1.4 RTL is placed once at 1.111 ns, every family that
+       misses gets an RTL change, and placed timing must come within 5% of
+       the period before closure work.
+     - not yet run (release 2.0)
+   * - DR-24
+     - The descriptor output budget counted the clock insertion, which
+       left 513 ps against about 600 ps of need.
+     - high
+     - The budget is 513 ps from the registers' mean clock arrival to the
+       pin.
+     - not yet run (release 2.0)
+   * - DR-25
+     - A synthesis at 1.111 ns can outgrow the fixed outline, whose
+       starting utilization must stay within 52 +/- 1%.
+     - medium
+     - A budget of 14,943 um2 of cells and macros, read at the first
+       synthesis at 1.111 ns.
+     - not yet run (release 2.0)
+   * - DR-26
+     - With one design description one of the two grades takes its power
+       workload at the wrong period.
+     - medium
+     - The 900 MHz configuration has a design description of its own,
+       with ``clk_core`` at 1.111 ns and the bench run at that period.
+     - not yet run (release 2.0); the bench at 1.111 ns runs from
+       ``make bench_900``
+   * - DR-27
+     - The locked limits of ``hmu_eco`` stay in the lock after the
+       configuration leaves, so the lock check fails everywhere.
+     - medium
+     - The limits leave the lock with the configuration.
+     - not yet run (release 2.0)
+   * - DR-28
+     - The bench of release 1.4 stopped in the simulator at 1.111 ns: in
+       ``resets`` the fabric reset before the first pop was timed from the
+       core edge five cycles ahead, which at 5.6 ns lies in the past.
+     - high
+     - The fall is timed from the nearest core edge at least 5.8 ns ahead,
+       the reset windows and reset lengths follow the core period as
+       simulated, and a delay that would be negative fails the run with
+       its reason.
+     - all twelve runs at 1.111 ns (``make bench_900``) and 1.25 ns on the
+       patched copy; ``make test_bench_guard``, in which the old five-cycle
+       lead fails with the guard's message
    * - R2-1
      - Cold fast-tier pages demoted in one epoch kept their fast tier until
        their next access and were chosen again every epoch, filling the list

@@ -129,6 +129,40 @@ ECO_CHECK_FLAGS = BUILD_DIR=$(CURDIR)/$(ECO_DIR) THREADS=$(BASE_THREADS) -o $(CU
 eco_views: eco_source $(ECO_FLOW)/final.gds
 	$(MAKE) --no-print-directory -C $(ECO_SOURCE) $(ECO_CHECK_FLAGS) views views_readback
 
+# the patched copy's design description with clk_core at 1.111 ns, for its
+# bench at the 900 MHz grade (eco/bench_900.toml)
+ECO_DESIGN_900 := $(ECO_DIR)/design_900.json
+
+.PHONY: eco_design_900 bench_900 test_bench_guard
+
+eco_design_900: eco_source
+	python3 eco/design_paths.py --copy $(ECO_SOURCE) --out $(ECO_DESIGN_900) --period clk_core=1.111
+
+bench_900: eco_design_900
+	signoff run eco/bench_900.toml --only design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bench_900
+
+# the bench's guard on delays worked out at run time: with the fabric reset
+# timed from too near an edge, the run at 1.111 ns must end on the guard's
+# message rather than stop the simulator
+BENCH_GUARD_CASE := tests/cases/bench_guard_lead.sed
+BENCH_GUARD_RUN := +test=resets +seed=8 +period_ns=1.111
+BENCH_GUARD_DIR := $(ECO_DIR)/guard
+
+test_bench_guard: eco_source $(CELL_MODELS)
+	rm -rf $(BENCH_GUARD_DIR)
+	mkdir -p $(BENCH_GUARD_DIR)/tb
+	sed -f $(BENCH_GUARD_CASE) $(ECO_SOURCE)/tb/hmu_tb.sv > $(BENCH_GUARD_DIR)/tb/hmu_tb.sv
+	if cmp -s $(ECO_SOURCE)/tb/hmu_tb.sv $(BENCH_GUARD_DIR)/tb/hmu_tb.sv; then echo "FAIL bench_guard: the case changed nothing"; exit 1; fi
+	python3 -c 'import json; print("\n".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))' > $(BENCH_GUARD_DIR)/bench.f
+	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(ECO_SOURCE)/model/hmu_model.sv $(BENCH_GUARD_DIR)/tb/hmu_tb.sv >> $(BENCH_GUARD_DIR)/bench.f
+	$(call SIM_RUN,$(BENCH_GUARD_DIR)/bench.f,hmu_tb) $(BENCH_GUARD_RUN) > $(BENCH_GUARD_DIR)/run.log 2>&1 || true
+	expect=$$(sed -n 's/^# expect: //p' $(BENCH_GUARD_CASE)); \
+	if grep -q "^error: $$expect" $(BENCH_GUARD_DIR)/run.log && grep -q '^BENCH FAIL' $(BENCH_GUARD_DIR)/run.log; then \
+	  echo "PASS bench_guard: the run fails as expected"; grep -m1 "^error: $$expect" $(BENCH_GUARD_DIR)/run.log | sed 's/^/  /'; \
+	else \
+	  echo "FAIL bench_guard: no '$$expect' failure in $(BENCH_GUARD_DIR)/run.log"; tail -3 $(BENCH_GUARD_DIR)/run.log; exit 1; \
+	fi
+
 # the changed layout's netlist against the patched RTL
 eco_equiv: eco_synth $(ECO_FLOW)/final.v
 	$(MAKE) --no-print-directory -C $(ECO_SOURCE) equiv BUILD_DIR=$(CURDIR)/$(ECO_DIR) \
