@@ -140,3 +140,14 @@ placement overflow before routing and the global-route overflow after it.
      - n/a
      - 0
      - 9,378 cells, 28,194 core
+   * - :doc:`2026-12-24-bench-periods`
+     - 47b3ba4
+     - bench of the patched copy at 1.111 and 1.25 ns
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench only: 12 of 12 runs at both periods, 999.6 and 998.8 updates per 1,000 cycles

@@ -149,6 +149,21 @@ of macro accesses was not made, sign-off hold (+2.7 ps) and port hold
 through the fast model (10.4 ps) keep little margin, and a full walk was
 not measured under heavy bank traffic.
 
+**After release 1.4** the patched copy's bench was made to run at any core
+period from 1.111 ns (the 900 MHz grade) to 1.25 ns, as a change of
+`eco/status_drop.patch` at commit 47b3ba4. At 1.111 ns the `resets` run had
+stopped in the simulator, because a fabric reset timed from the core edge
+five cycles ahead of the first pop fell in the past. The fall is now timed
+from an edge far enough ahead, the reset windows at the record port follow
+the simulated core period, and a delay that would be negative fails the run
+with its reason. All twelve runs pass at 1.111 ns (`make bench_900`) and at
+1.25 ns, and `hmu_eco`'s bench, coverage, mutant and fault checks pass at
+1.25 ns with the figures of release 1.4 (`runs/2026-12-24-bench-periods.rst`).
+The limits of the 900 MHz grade (`signoff/hmu_900.limits.toml`) are in
+`signoff/`; that grade has no sign-off configuration yet, and its bench runs
+from `eco/bench_900.toml`, outside `make signoff`. Release 1.4's layout,
+figures and verdict are unchanged.
+
 **RTL freeze** was declared at the RTL of commit 802d357. Release 1.3
 changed the RTL after freeze in the default of `CANDIDATES` alone (16 to
 32, commit 9ccf72b); the outline of 192.132 x 154.44 um stands as numbers
@@ -203,7 +218,9 @@ by the sign-off command's equivalence check, since the recipe ended without
 an answer on it; `tools/README.rst`). `make eco_source`, `eco_synth`,
 `eco`, `eco_digests` and `eco_views` make the patched copy, its synthesis,
 the metal-only change on the rebuilt base, its digest check and its views,
-all under `build/eco`. `make signoff` rebuilds all of it, runs the sign-off
+all under `build/eco`. `make bench_900` runs the patched copy's bench
+with `clk_core` at 1.111 ns, and `make test_bench_guard` shows the bench's
+guard on negative delays failing on a bad input. `make signoff` rebuilds all of it, runs the sign-off
 command on `signoff/hmu.toml` and `signoff/hmu_eco.toml`, the own checks on
 the changed layout and the floorplan and digest checks on the base, and
 exits non-zero unless both verdicts are SIGNOFF PASS and every own check
@@ -213,7 +230,8 @@ test command, which CI runs, is:
     make ci
 
 It runs the sign-off command's testbench, coverage and mutant checks on the
-patched copy, the frozen design's flow through placement, the floorplan and
+patched copy, its testbench again at a core period of 1.111 ns with the
+guard's case, the frozen design's flow through placement, the floorplan and
 scan check with the cases it must reject, the equivalence of the placed
 netlist with the RTL, the sign-off command's early constraint run on the
 placed design, and the own checks (scan shift through all chains, no
