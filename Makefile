@@ -7,6 +7,11 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 
 CANDIDATES ?= 32
 
+# the layout is built against the 900 MHz grade's core period, in ps; the
+# constraints read it from the environment
+CLK_CORE_PERIOD ?= 1111
+export CLK_CORE_PERIOD
+
 # python with the layout viewer's module, for pictures
 PYTHON_EXE ?= python3
 
@@ -23,15 +28,29 @@ include scripts/checks.mk
 include views/views.mk
 include eco/eco.mk
 
-# continuous integration: function on the design with the metal-only change
-# applied, then the flow of the frozen design through placement with its
-# checks, the equivalence of the placed netlist, the early constraint run and
-# the project's own checks on the placed design
+# design description of the 900 MHz grade, design.json with clk_core at
+# 1.111 ns; the file is committed, and CI checks that it is current
+.PHONY: design_900 check_design_900
+
+design_900:
+	python3 scripts/design_grade.py --period clk_core=1.111 --out design_900.json
+
+check_design_900:
+	mkdir -p $(BUILD_DIR)
+	python3 scripts/design_grade.py --period clk_core=1.111 --out $(BUILD_DIR)/design_900.json
+	cmp design_900.json $(BUILD_DIR)/design_900.json || { echo "FAIL design_900: rerun make design_900"; exit 1; }
+
+# continuous integration: function at both grades, the flow through
+# placement with its checks, the equivalence of the placed netlist, the
+# early constraint runs and the project's own checks on the placed design
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 SIGNOFF_JOBS ?= 8
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-CI_STEPS := function bench_900 place check_floorplan test_check_floorplan equiv_placed early own_checks test_own_checks
+# sign-off configurations: 800 MHz and 900 MHz, on one layout
+CONFIGS := hmu hmu_900
+CI_STEPS := function function_900 bench_guard place check_floorplan test_check_floorplan equiv_placed early \
+  own_checks test_own_checks
 
 .PHONY: ci $(addprefix ci_,$(CI_STEPS))
 
@@ -45,11 +64,14 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci_function: eco_source
-	signoff run signoff/hmu_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
+ci_function:
+	signoff run signoff/hmu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
 
-# the patched copy's bench at the 900 MHz grade's core period, and its guard
-ci_bench_900: bench_900 test_bench_guard
+# the bench at the 900 MHz grade's core period
+ci_function_900: check_design_900
+	signoff run signoff/hmu_900.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function_900
+
+ci_bench_guard: test_bench_guard
 
 ci_place: place
 
@@ -61,50 +83,42 @@ ci_equiv_placed: $(FLOW_DIR)/placed.v
 	$(MAKE) --no-print-directory equiv NETLIST=$(FLOW_DIR)/placed.v
 
 ci_early: $(FLOW_DIR)/placed.def
-	signoff run signoff/hmu.toml --early $(FLOW_DIR)/placed.def -j $(SIGNOFF_JOBS)
+	for config in $(CONFIGS); do \
+	  signoff run signoff/$$config.toml --early $(FLOW_DIR)/placed.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early_$$config; \
+	done
 
 ci_own_checks: own_checks
 
 ci_test_own_checks: test_own_checks
 
-# the whole release from a clean checkout: the layout of release 1.3,
-# rebuilt by its own flow at its thread count, with its views; the
-# metal-only change on it, with its views; the sign-off command on both
-# configurations; the project's own checks on the changed layout, and the
-# floorplan and digest checks on the base; the patched copy is made before
-# the change's layout, so that the copy's make finds that layout newer than
-# its own flow scripts
-ECO_CHECKS := check_clock_tree check_clock_layers test_clock_checks own_checks test_own_checks \
-  check_spares test_check_spares views_readback test_views_readback
-BASE_CHECKS := check_floorplan test_check_floorplan test_eco_digests
+# the whole release from a clean checkout: the layout at the pinned thread
+# count, its views, the sign-off command on both configurations and the
+# project's own checks on the final layout
+FINAL_CHECKS := check_floorplan test_check_floorplan check_clock_tree check_clock_layers test_clock_checks \
+  own_checks test_own_checks check_spares test_check_spares views_readback test_views_readback
+FINAL_CHECK_FLAGS = SCAN_NETLIST=$(FLOW_DIR)/final.v VT_NETLIST=$(FLOW_DIR)/final.v \
+  DERATE_DATABASE=$(FLOW_DIR)/10_final.odb
 
 .PHONY: signoff
 
-signoff: eco_base eco_synth eco_digests
-	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory eco_views
+signoff:
+	$(MAKE) --no-print-directory gds views
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	for config in hmu hmu_eco; do \
+	for config in $(CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 \
 	    | tee $(SIGNOFF_OUT)/signoff_$$config.log || status=$$?; \
 	done; \
 	passed=0; failed=0; \
-	for check in $(ECO_CHECKS); do \
-	  echo "== $$check (change)"; \
-	  if $(MAKE) --no-print-directory -C $(ECO_SOURCE) $(ECO_CHECK_FLAGS) $$check; then \
-	    passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "== $$check failed"; fi; \
-	done; \
-	for check in $(BASE_CHECKS); do \
-	  echo "== $$check (base)"; \
-	  if $(MAKE) --no-print-directory $$check; then \
+	for check in $(FINAL_CHECKS); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory $(FINAL_CHECK_FLAGS) $$check; then \
 	    passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "== $$check failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	verdicts=0; \
-	for config in hmu hmu_eco; do \
+	for config in $(CONFIGS); do \
 	  verdict=$$(grep -v '^$$' $(SIGNOFF_OUT)/signoff_$$config.log | tail -1); \
 	  echo "sign-off command, $$config: $$verdict"; \
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) verdicts=1;; esac; \

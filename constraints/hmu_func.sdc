@@ -1,5 +1,7 @@
 # clocks
-create_clock -name clk_core -period 1250 [get_ports clk_core]
+# the core period is the grade's, 1111 ps at 900 MHz or 1250 ps at 800 MHz,
+# given by the configuration or the make call that reads this file
+create_clock -name clk_core -period $::env(CLK_CORE_PERIOD) [get_ports clk_core]
 create_clock -name clk_fabric -period 1000 [get_ports clk_fabric]
 
 set_clock_uncertainty -setup 38 [get_clocks clk_core]

@@ -85,7 +85,7 @@ address  name                type  reset       contents
 0x00     CTRL                RW    0x00000002  bit 0 HOLD, bit 1 SELECT
 0x04     LIFETIME            RW    0x00000008  [7:0] lifetime in epochs, 0 turns expiry off
 0x08     EPOCH               RO    0           [7:0] epoch number, [27:16] cycle within the epoch
-0x0C     STATUS              RO                bit 0 READY, bit 1 IDLE, bit 2 SWEPT
+0x0C     STATUS              RO                bit 0 READY, bit 1 IDLE, bit 2 SWEPT, bit 3 DROP
 0x10     ACCESSES            RC    0           access records counted
 0x14     WRITES              RC    0           access records with the write bit set
 0x18     MISSES              RC    0           access records that missed and filled a way
@@ -112,6 +112,14 @@ STATUS.IDLE is 1 when no record, sweep word or walk is in the table pipeline,
 every write queue and the relink request FIFO are empty, and the relink
 sequencer and the walks are at rest. STATUS.SWEPT is 1 once the sweep has
 visited every table word in the current epoch.
+
+STATUS.DROP is 1 once a relink request has been dropped for lack of room
+since DROPPED was last cleared. It rises at the clock edge at which DROPPED
+counts the drop, and a write of any value to DROPPED clears it. A core reset
+clears it, and a fabric reset alone leaves it as it is. While HOLD is set
+and STATUS.IDLE is 1, DROP is 1 exactly when DROPPED is not 0. The one
+exception is a DROPPED that has wrapped at 2^32, which can read 0 with DROP
+still 1. Bits [31:4] of STATUS read 0.
 
 An entry index is {bank, set, way}: bank in [10:9], set in [8:1] and way in
 [0]. The debug reads return the stored fields as they are in the macros, with
@@ -222,13 +230,26 @@ records to one entry in consecutive cycles   each sees the count that the one be
 records to the two ways of one word          both updates stand
 record and sweep visit to one word           the halving is applied once, by whichever comes first
 record and walk visit to one entry           the walk sees the count before or after the record
-relink dropped for lack of room              queue field unchanged, counted in DROPPED
+relink dropped for lack of room              queue field unchanged, counted in DROPPED, sets STATUS.DROP
+drop in the cycle of a write to DROPPED      DROPPED restarts at the drops of that cycle, and STATUS.DROP stays 1
+drop in the cycle of a STATUS read           the read returns STATUS.DROP as it was before the drop
+drop as a core reset begins                  the reset wins, so DROPPED and STATUS.DROP read 0
+drop during a fabric reset alone             counted and flagged as at any other time
 walk and relink of a neighbouring entry      the walk stops or steps over, never repeats an entry
 relink requested just before a boundary      carried out in the new numbering of the queues
 register slot among records                  takes effect after every earlier record and before every later one
 register write to CTRL or LIFETIME           applies to the records after it
 descriptor waiting at a boundary             kept, and still counts for the epoch that chose it
 ===========================================  ==================================================
+
+A register slot enters the register unit only once every earlier record has
+left the table pipeline and been counted, so the drop of a record's relink
+request never falls in the cycle of a register write. The requests that can
+be dropped in the cycle of a write to DROPPED are those of sweep visits, such
+as the moves of expired entries, and the unlinks of the pages that a walk
+has taken. Register slots pass one per cycle, so a write to DROPPED and a
+STATUS read never share a cycle. A STATUS read takes its data in the cycle
+of its register slot, as for the other bits.
 
 Resets
 ------
@@ -248,21 +269,25 @@ The core side raises its hold request at the third core edge after
 ``rst_core_n`` falls (two synchronizer flops and the request flop), and
 ``rec_ready`` falls at the third fabric edge after that (two synchronizer
 flops and the ``rec_ready`` flop). Counting clock edges, a beat can
-therefore be accepted for at most 3 x 1.25 + 3 x 1.0 = 6.75 ns after the pin
-falls, or 9 ns if both synchronizers take an extra cycle to resolve. This
+therefore be accepted for at most three core and three fabric periods after
+the pin falls (6.75 ns at a core period of 1.25 ns, 6.33 ns at 1.111 ns), or
+one core and one fabric period more if both synchronizers take an extra
+cycle to resolve. This
 holds for a core reset that starts after ``rec_ready`` has risen from any
 earlier reset. From the end of that window ``rec_ready`` stays low until the
 core has left reset. After the pin rises, the core side ends its hold at the
 fifth core edge (two synchronizer flops, the reset flop and two cycles in
 which the read pointer settles), and ``rec_ready`` rises at the third fabric
-edge after that, so it stays low for more than 4 x 1.25 + 2 x 1.0 = 7 ns.
+edge after that, so it stays low for more than four core and two fabric
+periods (7 ns at 1.25 ns, 6.44 ns at 1.111 ns).
 
 A fabric reset alone drops ``rec_ready`` at the third fabric edge after
 ``rst_fabric_n`` falls, and leaves the tables, the queues and the registers
 as they are. The core side sees the reset two core edges later, at most
-3 x 1.0 + 2 x 1.25 = 5.5 ns after the pin falls, and pops no beat from then
-on. Until then it pops at most one beat per core edge, which is 5 beats in
-5.5 ns. Of the beats that wait in the FIFO when the pin falls, together with
+three fabric and two core periods after the pin falls (5.5 ns at 1.25 ns,
+5.22 ns at 1.111 ns), and pops no beat from then on. Until then it pops at
+most one beat per core edge, and that time holds at most 5 core edges while
+the core period is longer than the fabric period. Of the beats that wait in the FIFO when the pin falls, together with
 those accepted before ``rec_ready`` falls, at most the 5 oldest are
 therefore still processed, and all others are discarded. The figure becomes
 7 if both synchronizers take an extra cycle to resolve. The beats processed

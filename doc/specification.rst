@@ -359,13 +359,31 @@ rises only after the acknowledgement of the previous one has been seen to
 fall, so a stale acknowledgement can never start a core reset.
 
 Minimum reset length. Counting clock edges, a core reset reaches the core
-logic after 6 core and 3 fabric edges, 6 x 1.25 + 3 x 1.0 = 10.5 ns, or
+logic after 6 core and 3 fabric edges, 6 x 1.25 + 3 x 1.0 = 10.5 ns (9.7 ns
+at a core period of 1.111 ns), or
 about 14 ns if every synchronizer takes an extra cycle to resolve. A fabric
 reset drops ``rec_ready`` after 3 fabric edges and stops the core popping 2
 core edges later, 5.5 ns. Each reset must therefore be held for 20 ns, which
 leaves at least 6 ns of margin in the worst case. After the pin rises the
 core logic leaves reset within 3 core edges, and ``rec_ready`` rises about
 6 core and 6 fabric edges after the later of the two pins.
+
+Register unit
+-------------
+
+The register unit takes the register slots, holds the control registers and
+the eight counters, and returns read data through one response register.
+Each counter has a clock gate of its own, which opens for an event, for the
+counter's clearing write and for the core reset. An event in the cycle of the
+clearing write is counted from 0, so no event is lost to a clear.
+
+STATUS.DROP is a single flop on the ungated core clock with a synchronous
+core reset. A nonzero drop count from the table unit sets it, and the decode
+that clears DROPPED clears it. Where both come in one cycle the set wins, so
+the flag keeps a drop just as the counter does. The flag lets software see a
+drop in the register that it already polls for READY and IDLE, without
+reading and clearing a counter. Release 1.4 adds the bit as a metal-only
+change on the layout of release 1.3.
 
 Clock gates
 -----------
@@ -648,8 +666,31 @@ queued in a write queue and relinks in progress, asserts both resets before
 ``scan_en`` falls, and then checks the recovery against the model, so a
 wrapper that enables its macro under ``scan_en`` fails that run.
 
-Two mutants of the sign-off mutant check change nothing at the ports in a
-simulation without metastability, and are kept as survivors:
+The testbench times the rise of ``rec_ready`` after a reset of the minimum
+length to the clock edge. The core side ends its hold at the fifth core edge
+after ``rst_core_n`` rises, or at the fourth core edge after the fabric side
+has dropped its reset flag, three fabric edges after ``rst_fabric_n`` rises,
+whichever is later. ``rec_ready`` rises at the third fabric edge after that.
+A FIFO pointer that is cleared where it should be kept, or kept where it
+should be cleared, leaves the read pointer to step round first and delays
+the rise by one or more cycles, even though no beat is lost. The bench
+applies both resets with the pointers at eight places, and the fabric reset
+alone with one beat between resets.
+
+The testbench runs at any core period from 1.111 to 1.25 ns, which
+``+period_ns`` sets. Each window at the record port that it checks in
+nanoseconds is counted in clock edges and worked out from the core period as
+simulated, since the simulator rounds the half period to whole picoseconds.
+A fabric reset before the first pop after a core reset is timed from the
+nearest core edge at least 5.8 ns ahead of the pop, so the steps of 0.1 to
+5.6 ns stay the same at every period. The core resets of that subtest last
+the fewest whole core periods that reach 20 ns (16 at 1.25 ns, and 18 at
+1.111 ns, which the simulator runs as 1.112 ns), and their rise is placed in
+each quarter of the fabric period in turn. A delay worked out at run time
+that would lie in the past ends the run with BENCH FAIL and its reason.
+
+One mutant of the sign-off mutant check changes nothing at the ports in a
+simulation without metastability, and is kept as a survivor:
 
 - The relink FIFO's empty flag without its staged pushes (``staged_push ==
   '0`` taken as true in ``hmu_relink_fifo``). The flag feeds only
@@ -659,26 +700,3 @@ simulation without metastability, and are kept as survivors:
   write therefore stands in its bank's write queue, either as a new entry or
   merged into one that is not leaving, so the table unit is not idle
   either, and STATUS.IDLE reads the same in every cycle.
-
-- The fabric-side view of the core reset (``core_reset_seen`` in
-  ``hmu_ingress``). It lets the fabric side clear its write pointer only
-  while the core side is in reset as well, so that the Gray pointer never
-  jumps while the core side samples it. It plays no part in stopping
-  transfers, which ``rec_ready`` does through the hold handshake. Seen as
-  always 1, the write pointer is also cleared during a fabric reset alone.
-  The jump leaves the fabric side one fabric cycle after the fabric reset
-  flag, so the core side is flushing by the time it arrives and pops
-  nothing, and its read pointer steps round to the cleared pointer, up to
-  15 places instead of 8. The flush holds ``rec_ready`` low until it ends,
-  after which both pointers stand at 0 where the design has both at the old
-  write pointer. No beat is let through or lost. Only the rise of
-  ``rec_ready`` after a fabric reset of the minimum length moves, by up to
-  2 ns, and stays inside the 3 + 4 x 1.25 + 3 = 11 ns that the handshake
-  allows after the pin rises, so no bound that the design itself meets can
-  tell the two apart. Seen as always 0, the write pointer is never cleared
-  and the read pointer is cleared alone while both sides are in reset. The
-  flush that follows, while either side is still in reset, steps it back up
-  to the write pointer, so again no beat is let through or lost, and the
-  rise of ``rec_ready`` after both resets comes up to 15 ns later. A
-  metastable sample of the jumping pointer, which the simulation does not
-  model, is what the logic guards against.

@@ -3,7 +3,6 @@ ECO_SOURCE := $(ECO_DIR)/source
 ECO_STAGING := $(ECO_DIR)/staging
 ECO_FLOW := $(ECO_DIR)/flow
 ECO_VIEWS := $(ECO_DIR)/views
-ECO_PATCH := eco/status_drop.patch
 ECO_ENV = $(FLOW_ENV) ECO_BUILD=$(ECO_FLOW)
 
 # the frozen layout repeats only at the thread count of its release, so a
@@ -14,26 +13,11 @@ BASE_THREADS := 6
 # masks that the change must keep
 ECO_DIGESTS := eco/base_digests.txt
 
-.PHONY: eco_source eco_synth eco_base eco_start eco eco_gds eco_digests eco_views eco_equiv
+.PHONY: eco_base eco_start eco eco_gds eco_digests
 
 # the views of the change are made by a call of make whose layout folder is
 # the change's own, which must not see these rules
 ifeq ($(FLOW_DIR),$(BUILD_DIR)/flow)
-
-# a copy of the project with the change applied; files whose content did
-# not change keep their dates, so the copy's synthesis runs only when needed
-# (rsync without -t, since patch dates every file that it touches anew)
-eco_source:
-	rm -rf $(ECO_STAGING)
-	mkdir -p $(ECO_STAGING) $(ECO_SOURCE)
-	tar -c --exclude=./build --exclude=./.git . | tar -x -C $(ECO_STAGING)
-	patch -d $(ECO_STAGING) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
-	rsync -rl --checksum --delete $(ECO_STAGING)/ $(ECO_SOURCE)/
-	rm -rf $(ECO_STAGING)
-	python3 eco/design_paths.py --copy $(ECO_SOURCE) --out $(ECO_DIR)/design.json
-
-eco_synth: eco_source
-	$(MAKE) --no-print-directory -C $(ECO_SOURCE) synth BUILD_DIR=$(CURDIR)/$(ECO_DIR) THREADS=$(BASE_THREADS)
 
 # the frozen layout, rebuilt by the release's own flow
 eco_base:
@@ -114,58 +98,5 @@ test_eco_digests: scripts/base_digest.py $(ECO_DIGESTS)
 	  echo "$$name: fails as expected"; \
 	  grep '^FAIL' $$work/check.log | sed 's/^/  /'; \
 	done
-
-# the patched copy's own make, on the change's layout folder: views and
-# checks by the release's recipes; the routed stage that the flow would
-# start from is taken as old, so that the copy never lays out the design
-# again, while its views follow the change's database; the scan chains and
-# spare groups are those of the base
-ECO_CHECK_FLAGS = BUILD_DIR=$(CURDIR)/$(ECO_DIR) THREADS=$(BASE_THREADS) -o $(CURDIR)/$(ECO_FLOW)/9_eco.odb \
-  SCAN_NETLIST=$(CURDIR)/$(ECO_FLOW)/final.v SCAN_CHAINS=$(CURDIR)/$(FLOW_DIR)/reports/scan_chains.txt \
-  VT_NETLIST=$(CURDIR)/$(ECO_FLOW)/final.v DERATE_DATABASE=$(CURDIR)/$(ECO_FLOW)/10_final.odb \
-  SPARES_DEF=$(CURDIR)/$(ECO_FLOW)/final.def SPARES_REPORT=$(CURDIR)/$(FLOW_DIR)/reports/spares.txt \
-  SPARES_CHANGES=$(CURDIR)/$(ECO_FLOW)/changes.txt
-
-eco_views: eco_source $(ECO_FLOW)/final.gds
-	$(MAKE) --no-print-directory -C $(ECO_SOURCE) $(ECO_CHECK_FLAGS) views views_readback
-
-# the patched copy's design description with clk_core at 1.111 ns, for its
-# bench at the 900 MHz grade (eco/bench_900.toml)
-ECO_DESIGN_900 := $(ECO_DIR)/design_900.json
-
-.PHONY: eco_design_900 bench_900 test_bench_guard
-
-eco_design_900: eco_source
-	python3 eco/design_paths.py --copy $(ECO_SOURCE) --out $(ECO_DESIGN_900) --period clk_core=1.111
-
-bench_900: eco_design_900
-	signoff run eco/bench_900.toml --only design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bench_900
-
-# the bench's guard on delays worked out at run time: with the fabric reset
-# timed from too near an edge, the run at 1.111 ns must end on the guard's
-# message rather than stop the simulator
-BENCH_GUARD_CASE := tests/cases/bench_guard_lead.sed
-BENCH_GUARD_RUN := +test=resets +seed=8 +period_ns=1.111
-BENCH_GUARD_DIR := $(ECO_DIR)/guard
-
-test_bench_guard: eco_source $(CELL_MODELS)
-	rm -rf $(BENCH_GUARD_DIR)
-	mkdir -p $(BENCH_GUARD_DIR)/tb
-	sed -f $(BENCH_GUARD_CASE) $(ECO_SOURCE)/tb/hmu_tb.sv > $(BENCH_GUARD_DIR)/tb/hmu_tb.sv
-	if cmp -s $(ECO_SOURCE)/tb/hmu_tb.sv $(BENCH_GUARD_DIR)/tb/hmu_tb.sv; then echo "FAIL bench_guard: the case changed nothing"; exit 1; fi
-	python3 -c 'import json; print("\n".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))' > $(BENCH_GUARD_DIR)/bench.f
-	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(ECO_SOURCE)/model/hmu_model.sv $(BENCH_GUARD_DIR)/tb/hmu_tb.sv >> $(BENCH_GUARD_DIR)/bench.f
-	$(call SIM_RUN,$(BENCH_GUARD_DIR)/bench.f,hmu_tb) $(BENCH_GUARD_RUN) > $(BENCH_GUARD_DIR)/run.log 2>&1 || true
-	expect=$$(sed -n 's/^# expect: //p' $(BENCH_GUARD_CASE)); \
-	if grep -q "^error: $$expect" $(BENCH_GUARD_DIR)/run.log && grep -q '^BENCH FAIL' $(BENCH_GUARD_DIR)/run.log; then \
-	  echo "PASS bench_guard: the run fails as expected"; grep -m1 "^error: $$expect" $(BENCH_GUARD_DIR)/run.log | sed 's/^/  /'; \
-	else \
-	  echo "FAIL bench_guard: no '$$expect' failure in $(BENCH_GUARD_DIR)/run.log"; tail -3 $(BENCH_GUARD_DIR)/run.log; exit 1; \
-	fi
-
-# the changed layout's netlist against the patched RTL
-eco_equiv: eco_synth $(ECO_FLOW)/final.v
-	$(MAKE) --no-print-directory -C $(ECO_SOURCE) equiv BUILD_DIR=$(CURDIR)/$(ECO_DIR) \
-	  NETLIST=$(CURDIR)/$(ECO_FLOW)/final.v THREADS=$(BASE_THREADS)
 
 endif

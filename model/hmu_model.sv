@@ -108,6 +108,7 @@ package hmu_model_pkg;
     bit [31:0] dropped;
     bit [31:0] promotions;
     bit [31:0] demotions;
+    bit drop;
 
     // requests logged since the last snapshot, for drop resolution
     op_t log[$];
@@ -153,6 +154,7 @@ package hmu_model_pkg;
       dropped = 0;
       promotions = 0;
       demotions = 0;
+      drop = 0;
       promote_list.delete();
       demote_list.delete();
       promote_waiting.delete();
@@ -179,6 +181,7 @@ package hmu_model_pkg;
       dropped = other.dropped;
       promotions = other.promotions;
       demotions = other.demotions;
+      drop = other.drop;
       snapshot();
     endfunction
 
@@ -380,7 +383,10 @@ package hmu_model_pkg;
         8'h18: misses = 0;
         8'h1C: evictions = 0;
         8'h20: relinks = 0;
-        8'h24: dropped = 0;
+        8'h24: begin
+          dropped = 0;
+          drop = 0;
+        end
         8'h28: promotions = 0;
         8'h2C: demotions = 0;
         8'h30: debug_index = data[10:0];
@@ -400,7 +406,7 @@ package hmu_model_pkg;
           mask = 32'hf000_ffff;
         end
         8'h0C: begin
-          value = 32'd1;
+          value = {28'd0, drop_flag(), 3'b001};
           mask = 32'hffff_fff9;
         end
         8'h10: value = accesses;
@@ -421,6 +427,13 @@ package hmu_model_pkg;
         end
         default: value = 0;
       endcase
+    endfunction
+
+    // STATUS.DROP
+    // the bench may take DROPPED from the design at a quiet point, where
+    // DROP equals (DROPPED != 0), so a nonzero count also sets the flag
+    function bit drop_flag();
+      return drop || dropped != 0;
     endfunction
 
     function bit [31:0] link_word(int index);
@@ -601,6 +614,7 @@ package hmu_model_pkg;
         end
       end
       dropped += lost_count;
+      drop = 1;
       snapshot();
       return lost_count;
     endfunction

@@ -161,6 +161,20 @@ module hmu_regs
     assign counter[index] = count;
   end
 
+  // dropped-relink flag, set over clear
+  // no clock gate, because the spare flop that takes it in the layout sits on an ungated leaf
+  logic drop_flag;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_flag <= 1'b0;
+    end else if (stat_dropped != '0) begin
+      drop_flag <= 1'b1;
+    end else if (g_counter[5].counter_clear) begin
+      drop_flag <= 1'b0;
+    end
+  end
+
   // read data
   always_comb begin
     read_value = '0;
@@ -168,7 +182,7 @@ module hmu_regs
       REG_CTRL: read_value = {30'd0, ctrl_select, ctrl_hold};
       REG_LIFETIME: read_value = {24'd0, lifetime};
       REG_EPOCH: read_value = {4'd0, epoch_cycle, 8'd0, epoch_number};
-      REG_STATUS: read_value = {29'd0, sweep_done, idle, init_done};
+      REG_STATUS: read_value = {28'd0, drop_flag, sweep_done, idle, init_done};
       REG_ACCESSES: read_value = counter[0];
       REG_WRITES: read_value = counter[1];
       REG_MISSES: read_value = counter[2];

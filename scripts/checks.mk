@@ -68,6 +68,8 @@ check_spares: scripts/check_spares.py
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 ASSERTION_RUNS ?= test=workload,seed=1 test=one_bank,seed=4
 ASSERTION_RTL ?= $(RTL)
+# core period of the runs, in ns
+ASSERTION_PERIOD ?= 1.111
 
 check_assertions: $(CELL_MODELS) $(ASSERTION_RTL) $(BENCH_FILES)
 	mkdir -p $(CHECK_WORK)
@@ -77,7 +79,7 @@ check_assertions: $(CELL_MODELS) $(ASSERTION_RTL) $(BENCH_FILES)
 	  args=$$(echo "+$$run" | sed 's/,/ +/g'); \
 	  log=$(CHECK_WORK)/assertions.$$run.log; \
 	  status=0; \
-	  $(call SIM_RUN,$(CHECK_WORK)/assertions.f,hmu_tb) $$args +period_ns=1.25 > $$log 2>&1 || status=$$?; \
+	  $(call SIM_RUN,$(CHECK_WORK)/assertions.f,hmu_tb) $$args +period_ns=$(ASSERTION_PERIOD) > $$log 2>&1 || status=$$?; \
 	  if [ $$status -eq 0 ] && ! grep -q '^ERROR' $$log && [ "$$(grep -v '^$$' $$log | tail -1)" = "BENCH PASS" ]; then \
 	    echo "PASS assertions/$$run: bench passed with the RTL's assertions on"; \
 	  else \
@@ -167,3 +169,26 @@ power_groups: scripts/power_groups.py
 	$(call need,$(SIGNOFF_OUT)/hmu/power/instances.tsv)
 	python3 scripts/power_groups.py --instances $(SIGNOFF_OUT)/hmu/power/instances.tsv \
 	  | tee $(FLOW_DIR)/reports/power_groups.txt
+
+# the bench's guard on delays worked out at run time: with the fabric reset
+# timed from too near an edge, the run at 1.111 ns must end on the guard's
+# message rather than stop the simulator
+BENCH_GUARD_CASE := tests/cases/bench_guard_lead.sed
+BENCH_GUARD_RUN := +test=resets +seed=8 +period_ns=1.111
+BENCH_GUARD_DIR := $(OWN_DIR)/bench_guard
+
+.PHONY: test_bench_guard
+
+test_bench_guard: $(CELL_MODELS)
+	rm -rf $(BENCH_GUARD_DIR)
+	mkdir -p $(BENCH_GUARD_DIR)/tb
+	sed -f $(BENCH_GUARD_CASE) tb/hmu_tb.sv > $(BENCH_GUARD_DIR)/tb/hmu_tb.sv
+	if cmp -s tb/hmu_tb.sv $(BENCH_GUARD_DIR)/tb/hmu_tb.sv; then echo "FAIL bench_guard: the case changed nothing"; exit 1; fi
+	printf '%s\n' $(RTL) $(CELL_MODELS) $(MACRO_MODELS) model/hmu_model.sv $(BENCH_GUARD_DIR)/tb/hmu_tb.sv > $(BENCH_GUARD_DIR)/bench.f
+	$(call SIM_RUN,$(BENCH_GUARD_DIR)/bench.f,hmu_tb) $(BENCH_GUARD_RUN) > $(BENCH_GUARD_DIR)/run.log 2>&1 || true
+	expect=$$(sed -n 's/^# expect: //p' $(BENCH_GUARD_CASE)); \
+	if grep -q "^error: $$expect" $(BENCH_GUARD_DIR)/run.log && grep -q '^BENCH FAIL' $(BENCH_GUARD_DIR)/run.log; then \
+	  echo "PASS bench_guard: the run fails as expected"; grep -m1 "^error: $$expect" $(BENCH_GUARD_DIR)/run.log | sed 's/^/  /'; \
+	else \
+	  echo "FAIL bench_guard: no '$$expect' failure in $(BENCH_GUARD_DIR)/run.log"; tail -3 $(BENCH_GUARD_DIR)/run.log; exit 1; \
+	fi

@@ -19,9 +19,12 @@ model = ["models/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
 
+# the functional constraints of both grades share one body and differ only
+# in the core period, in ps
 [[mode]]
 name = "func"
 sdc = ["constraints/hmu_func.sdc"]
+vars = { CLK_CORE_PERIOD = "1250" }
 
 [[mode]]
 name = "shift"
@@ -90,3 +93,18 @@ fails = "bench:run/test=resets,seed=8"
 [[fault]]
 patch = "tests/cases/fault_relink_overlap.patch"
 fails = "bench:run/test=review_lists,seed=9"
+
+# a clearing write of DROPPED that loses a drop in the same cycle (DR-20)
+[[fault]]
+patch = "tests/cases/fault_drop_clear.patch"
+fails = "bench:run/test=registers,seed=5"
+
+# a core reset that leaves STATUS.DROP set
+[[fault]]
+patch = "tests/cases/fault_drop_reset_kept.patch"
+fails = "bench:run/test=registers,seed=5"
+
+# a write to DROPPED that leaves STATUS.DROP set
+[[fault]]
+patch = "tests/cases/fault_drop_never_cleared.patch"
+fails = "bench:run/test=registers,seed=5"

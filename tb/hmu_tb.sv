@@ -83,6 +83,18 @@ module hmu_tb;
     end
   endfunction
 
+  // every delay worked out at run time is taken here, so that one which
+  // would lie in the past fails the run with its reason instead of stopping
+  // the simulator
+  task automatic pause(real delay_ns, string what);
+    if (delay_ns < 0.0) begin
+      fail($sformatf("negative delay of %0.3f ns: %s", delay_ns, what));
+      $display("BENCH FAIL negative delay in %s", test_name);
+      $finish;
+    end
+    #(delay_ns);
+  endtask
+
   // clocks
 
   real core_period = 1.25;
@@ -103,18 +115,23 @@ module hmu_tb;
     real plus_period;
     #0.001;
     if ($value$plusargs("period_ns=%f", plus_period)) core_period = plus_period;
-    #(core_phase);
+    if (core_period <= 0.0) begin
+      fail($sformatf("core period of %0.3f ns", core_period));
+      $display("BENCH FAIL core period in %s", test_name);
+      $finish;
+    end
+    pause(core_phase, "core clock phase");
     forever begin
-      #(core_period / 2.0);
+      pause(core_period / 2.0, "core half period");
       clk_core = ~clk_core;
     end
   end
 
   initial begin
     #0.001;
-    #(fabric_phase);
+    pause(fabric_phase, "fabric clock phase");
     forever begin
-      #(fabric_period / 2.0);
+      pause(fabric_period / 2.0, "fabric half period");
       clk_fabric = ~clk_fabric;
     end
   end
@@ -135,6 +152,26 @@ module hmu_tb;
     return core_edge_time[index % 512];
   endfunction
 
+  // the core period as simulated, which is rounded to the time precision
+  function automatic real measured_period();
+    if (core_edges < 2) return core_period;
+    return edge_time(core_edges - 1) - edge_time(core_edges - 2);
+  endfunction
+
+  // the quarter of the fabric period in which a time falls, counted from a
+  // fabric edge. at a 1.25 ns core period the core edges lie at four
+  // phases a quarter period apart, each at least 25 ps from a border
+  realtime fabric_edge_time = 0;
+
+  always @(posedge clk_fabric) fabric_edge_time = $realtime;
+
+  function automatic int fabric_quarter(realtime time_ns);
+    real offset;
+    offset = time_ns - fabric_edge_time;
+    offset = offset - fabric_period * $floor(offset / fabric_period);
+    return int'($floor(offset / fabric_period * 4.0)) % 4;
+  endfunction
+
   // the first recorded core edge at or after the given time
   function automatic longint edge_from(realtime time_ns);
     longint index;
@@ -148,7 +185,7 @@ module hmu_tb;
   real watchdog_ns = 2.0e6;
 
   initial begin
-    #(watchdog_ns);
+    pause(watchdog_ns, "watchdog");
     fail("watchdog expired");
     $display("BENCH FAIL watchdog in %s", test_name);
     $finish;
@@ -181,9 +218,23 @@ module hmu_tb;
   always @(posedge rst_fabric_n) fabric_rise_time = $realtime;
 
   // reset windows at the record port, counted in clock edges
-  localparam real FABRIC_READY_FALL = 3.0;
-  localparam real CORE_READY_FALL = 6.75;
-  localparam real CORE_READY_RELEASE = 7.0;
+  function automatic real fabric_ready_fall();
+    return 3.0 * fabric_period;
+  endfunction
+
+  function automatic real core_ready_fall();
+    return 3.0 * measured_period() + 3.0 * fabric_period;
+  endfunction
+
+  function automatic real core_ready_release();
+    return 4.0 * measured_period() + 2.0 * fabric_period;
+  endfunction
+
+  // the core logic enters reset 6 core and 3 fabric edges after the pin
+  // falls, and the output register clears at that edge
+  function automatic real core_logic_reset();
+    return 6.0 * measured_period() + 3.0 * fabric_period + 1.5;
+  endfunction
 
   // times are whole picoseconds, so a small margin keeps a difference that
   // equals a limit from reading as beyond it
@@ -214,8 +265,8 @@ module hmu_tb;
   endfunction
 
   function automatic bit core_ready_low();
-    if (!rst_core_n) return later_than(core_fall(), CORE_READY_FALL);
-    return !later_than(core_rise(), CORE_READY_RELEASE);
+    if (!rst_core_n) return later_than(core_fall(), core_ready_fall());
+    return !later_than(core_rise(), core_ready_release());
   endfunction
 
   initial begin
@@ -232,7 +283,7 @@ module hmu_tb;
         end
         void'(beats.pop_front());
       end
-      if (!outputs_unknown && fabric_fall_time > 0 && !rst_fabric_n && later_than(fabric_fall(), FABRIC_READY_FALL) && rec_ready !== 1'b0)
+      if (!outputs_unknown && fabric_fall_time > 0 && !rst_fabric_n && later_than(fabric_fall(), fabric_ready_fall()) && rec_ready !== 1'b0)
         fail("rec_ready not low while the fabric side is in reset");
       if (!outputs_unknown && core_ready_low() && rec_ready !== 1'b0)
         fail($sformatf("rec_ready high %0.3f ns after rst_core_n %s", $realtime - (rst_core_n ? core_rise() : core_fall()),
@@ -256,10 +307,10 @@ module hmu_tb;
   function automatic void check_acceptance();
     realtime now;
     now = $realtime;
-    if (!rst_fabric_n && later_than(fabric_fall(), FABRIC_READY_FALL)) fail("beat accepted while the fabric side is in reset");
-    if (!rst_core_n && later_than(core_fall(), CORE_READY_FALL)) fail("beat accepted while the core is in reset");
+    if (!rst_fabric_n && later_than(fabric_fall(), fabric_ready_fall())) fail("beat accepted while the fabric side is in reset");
+    if (!rst_core_n && later_than(core_fall(), core_ready_fall())) fail("beat accepted while the core is in reset");
     if (rst_fabric_n && now - fabric_rise() < 2.0) fail("beat accepted right after the fabric reset ended");
-    if (rst_core_n && !later_than(core_rise(), CORE_READY_RELEASE)) fail("beat accepted right after the core reset ended");
+    if (rst_core_n && !later_than(core_rise(), core_ready_release())) fail("beat accepted right after the core reset ended");
   endfunction
 
   function automatic void clear_accepted();
@@ -267,7 +318,18 @@ module hmu_tb;
     accepted_time.delete();
   endfunction
 
+  // STATUS.DROP may fall only after a clearing write to DROPPED or a core
+  // reset, so each STATUS read carries the number of both sent before it
+  int drop_clears = 0;
+  int status_clears[$];
+  bit drop_seen = 0;
+  int drop_seen_clears = -1;
+
+  always @(negedge rst_core_n) drop_clears++;
+
   function automatic void push_slot(bit [63:0] slot);
+    if (slot[63:62] == 2'd2 && slot[39:32] == DROPPED) drop_clears++;
+    if (slot[63:62] == 2'd3 && slot[39:32] == STATUS) status_clears.push_back(drop_clears);
     if (!pending_full) begin
       pending_slot = slot;
       pending_full = 1;
@@ -337,7 +399,7 @@ module hmu_tb;
         held_valid = desc_valid && !desc_ready;
         held_data = desc_data;
       end else begin
-        if (desc_valid && $realtime - core_fall_time > 12.0) fail("desc_valid high while the core is in reset");
+        if (desc_valid && $realtime - core_fall_time > core_logic_reset()) fail("desc_valid high while the core is in reset");
         held_valid = 0;
         reset_release_cycle = core_cycle;
       end
@@ -477,7 +539,19 @@ module hmu_tb;
     response = responses.pop_front();
     if (response[39:32] != address) fail($sformatf("read response for address %h where %h was read", response[39:32], address));
     data = response[31:0];
+    if (address == STATUS) note_status(data);
   endtask
+
+  function automatic void note_status(bit [31:0] status);
+    int clears;
+    if (status[31:4] != 0) fail($sformatf("STATUS reads %h, with bits 31:4 set", status));
+    if (status_clears.size() == 0) return;
+    clears = status_clears.pop_front();
+    if (drop_seen && !status[3] && clears == drop_seen_clears)
+      fail("STATUS.DROP fell with no write to DROPPED and no core reset since the last STATUS read");
+    drop_seen = status[3];
+    drop_seen_clears = clears;
+  endfunction
 
   task automatic read_reg(bit [7:0] address, output bit [31:0] data);
     push_slot(read_slot(address));
@@ -518,6 +592,7 @@ module hmu_tb;
     bit [31:0] status;
     read_reg(STATUS, status);
     if (!status[0]) fail("first read response came before STATUS.READY");
+    compare_status("first read after reset", status);
   endtask
 
   task automatic read_epoch(output int number, output int cycle);
@@ -698,6 +773,18 @@ module hmu_tb;
 
   bit [31:0] last_status;
 
+  function automatic void check_quiet_drop(string label, bit [31:0] status, bit [31:0] dropped);
+    if (status[3] != (dropped != 0)) fail($sformatf("%s: STATUS.DROP is %0d at a quiet point with DROPPED %0d", label, status[3], dropped));
+  endfunction
+
+  // STATUS against the model
+  function automatic void compare_status(string label, bit [31:0] status);
+    bit [31:0] expected;
+    bit [31:0] mask;
+    model.reg_expect(STATUS, expected, mask);
+    if ((status & mask) != (expected & mask)) fail($sformatf("%s: STATUS reads %h, model %h (mask %h)", label, status, expected, mask));
+  endfunction
+
   task automatic quiesce();
     set_ctrl(1, model.select);
     flush();
@@ -722,6 +809,8 @@ module hmu_tb;
     end
     adopt_pending = 0;
     compare_model(label, resolve);
+    check_quiet_drop(label, last_status, dut_counter[5]);
+    compare_status(label, last_status);
     // after a reported difference the model takes the state read, so
     // that one fault is not reported again at every later check
     if (adopt_pending) adopt();
@@ -781,6 +870,7 @@ module hmu_tb;
     if (expect_swept && !last_status[2]) fail($sformatf("%s: STATUS.SWEPT is 0 at the quiet point", label));
     dump_table();
     check_lists(label);
+    check_quiet_drop(label, last_status, dut_counter[5]);
     spanned = epoch_number != epoch_at_sync;
     valid = 0;
     shown = 0;
@@ -974,7 +1064,7 @@ module hmu_tb;
     outputs_unknown = 0;
     wait_core(30);
     rst_core_n = 1;
-    #(0.1 * real'(rand_below(20)));
+    pause(0.1 * real'(rand_below(20)), "fabric reset release");
     rst_fabric_n = 1;
     model.reset();
     reset_sync_counts();
@@ -1394,8 +1484,218 @@ module hmu_tb;
       take_response(RELINKS, relinks);
       if (!status[0]) fail("STATUS.READY is 0 behind a record");
       if (status[1] && relinks != model.relinks) fail($sformatf("STATUS.IDLE is 1 behind a filling record, with RELINKS %0d of %0d", relinks, model.relinks));
+      compare_status("behind a filling record", status);
     end
     check_exact("STATUS behind records");
+    $display("subtest beats of two empty slots");
+    empty_beats();
+    $display("subtest the sweep one word at a time");
+    sweep_one_word_at_a_time();
+    $display("subtest debug reads of words in a write queue");
+    debug_read_skip_timing();
+  endtask
+
+  // beats of two empty slots
+  task automatic empty_beats();
+    for (int k = 0; k < 4; k++) begin
+      bit [31:0] value;
+      bit [31:0] expected;
+      bit [31:0] mask;
+      int waited;
+      send_access(random_page(), k % 2, 0);
+      flush();
+      beats.push_back({empty_slot(), empty_slot()});
+      if (k % 2 == 1) beats.push_back({empty_slot(), empty_slot()});
+      push_slot(read_slot(ACCESSES));
+      flush();
+      model.reg_expect(ACCESSES, expected, mask);
+      // a stopped record port would otherwise wait for the watchdog
+      waited = 0;
+      while (responses.size() == 0 && waited < 2000) begin
+        wait_core(1);
+        waited++;
+      end
+      if (responses.size() == 0) begin
+        fail("no read response behind a beat of two empty slots");
+        $display("BENCH FAIL record port stopped in %s", test_name);
+        $finish;
+      end
+      take_response(ACCESSES, value);
+      if (value != expected) fail($sformatf("ACCESSES reads %0d behind empty beats, model %0d", value, expected));
+    end
+  endtask
+
+  // slots queued behind a read that waits on desc_ready fill the FIFO, and
+  // leave it one per cycle once desc_ready rises, whatever the clock phases
+  task automatic hold_slots();
+    ready_low = 1;
+    beat_limit = 64;
+    wait_core(2);
+    for (int k = 0; k < 4; k++) push_slot(read_slot(STATUS));
+  endtask
+
+  task automatic release_slots();
+    bit [31:0] value;
+    flush();
+    wait_core(60);
+    ready_low = 0;
+    beat_limit = 4;
+    for (int k = 0; k < 4; k++) take_response(STATUS, value);
+  endtask
+
+  // HOLD clear for one core cycle, so one epoch cycle and at most one sweep word
+  task automatic step_one_cycle();
+    flush();
+    set_ctrl(0, model.select);
+    set_ctrl(1, model.select);
+  endtask
+
+  // a step from the last cycle of an epoch leaves the sweep at word 0, and
+  // each later step sweeps one more word. the pages were counted with
+  // LIFETIME 255, so they have expired and every swept word asks for a
+  // relink, which IDLE must cover
+  task automatic sweep_one_word_at_a_time();
+    bit [39:0] stepped[$];
+    bit [39:0] unswept[$];
+    int busy_reads;
+    power_up();
+    set_ctrl(1, 1);
+    pacing = 1;
+    write_reg(LIFETIME, 255);
+    for (int w = 0; w < 8; w++) stepped.push_back(page_at(10'(w), rand_tag()));
+    for (int bank = 0; bank < 4; bank++) unswept.push_back(page_at(10'(64 + 5 * bank), rand_tag()));
+    for (int r = 0; r < 8; r++) begin
+      foreach (stepped[k]) send_access(stepped[k], 0, 0);
+      foreach (unswept[k]) send_access(unswept[k], 0, 0);
+    end
+    check_exact("one word at a time, set up");
+
+    // last cycle of the epoch, then the boundary
+    release_and_time();
+    wait_epoch_cycle(EPOCH_CYCLES - 300);
+    set_ctrl(1, model.select);
+    read_epoch(epoch_number, epoch_cycle);
+    if (epoch_number != int'(model.epoch) || epoch_cycle < EPOCH_CYCLES - 300) begin
+      fail($sformatf("one word at a time: HOLD took effect at epoch %0d cycle %0d", epoch_number, epoch_cycle));
+      return;
+    end
+    for (int c = epoch_cycle; c < EPOCH_CYCLES - 1; c++) step_one_cycle();
+    read_epoch(epoch_number, epoch_cycle);
+    if (epoch_cycle != EPOCH_CYCLES - 1) fail($sformatf("one word at a time: steps stopped at cycle %0d", epoch_cycle));
+    model.walk(CANDIDATES, CANDIDATES);
+    model.mark_all();
+    expect_descriptors();
+    step_one_cycle();
+    model.boundary();
+    read_epoch(epoch_number, epoch_cycle);
+    read_reg(STATUS, last_status);
+    if (epoch_number != int'(model.epoch) || epoch_cycle != 0 || last_status[2])
+      fail($sformatf("one word at a time: epoch %0d cycle %0d SWEPT %0d after the boundary step", epoch_number, epoch_cycle, last_status[2]));
+
+    // words 0 to 7, one at a time
+    busy_reads = 0;
+    foreach (stepped[k]) begin
+      bit [31:0] status;
+      bit [31:0] relinks;
+      bit [31:0] relinks_after;
+      hold_slots();
+      step_one_cycle();
+      for (int way = 0; way < 2; way++) model.halve(index_of(word_of(stepped[k]), way[0]));
+      for (int way = 0; way < 2; way++) model.offer(index_of(word_of(stepped[k]), way[0]));
+      push_slot(read_slot(STATUS));
+      push_slot(read_slot(RELINKS));
+      release_slots();
+      take_response(STATUS, status);
+      take_response(RELINKS, relinks);
+      if (!status[1]) busy_reads++;
+      wait_idle();
+      read_reg(RELINKS, relinks_after);
+      if (status[1] && relinks_after != relinks)
+        fail($sformatf("STATUS.IDLE read 1 behind the sweep of word %0d, and RELINKS went from %0d to %0d after it", k, relinks, relinks_after));
+    end
+    if (busy_reads == 0) fail("no STATUS read right behind a swept word found it in flight");
+
+    // a record right behind a debug read of its unswept word must still
+    // halve the word before it counts
+    pacing = 0;
+    foreach (unswept[k]) begin
+      bit [31:0] value;
+      int index;
+      index = index_of(word_of(unswept[k]), 0);
+      if (model.table_entry[index].tag != tag_of(unswept[k])) index++;
+      flush();
+      write_reg(DEBUG_INDEX, index);
+      flush();
+      push_slot(read_slot(DEBUG_ENTRY_LO));
+      send_access(unswept[k], 0, 0);
+      take_response(DEBUG_ENTRY_LO, value);
+    end
+    pacing = 1;
+
+    // rest of the sweep
+    release_and_time();
+    wait_epoch_cycle(1500);
+    model.sweep();
+    check_exact("one word at a time", 1);
+    check_descriptors("one word at a time", promotions_seen.size(), demotions_seen.size());
+  endtask
+
+  // a debug read of a word in its bank's write queue skips the macro, and
+  // leaves that cycle to a queue write. the same slots are sent with the
+  // debug read on a queued word and on another word of the bank, and STATUS
+  // a growing number of cycles later turns idle a cycle sooner in the first
+  // case. counts stay within 16 to 31, so no record asks for a relink, which
+  // would hold IDLE low
+  task automatic debug_read_skip_timing();
+    localparam int FIRST = 7;
+    localparam int SECOND = 3;
+    localparam int LATEST = 6;
+    power_up();
+    set_ctrl(1, 1);
+    pacing = 1;
+    for (int bank = 0; bank < 4; bank++) begin
+      bit [39:0] first[$];
+      bit [39:0] second[$];
+      bit [LATEST-1:0] idle_queued;
+      bit [LATEST-1:0] idle_other;
+      int queued_index;
+      int other_index;
+      for (int k = 0; k < FIRST; k++) first.push_back(page_at({8'(10 + k), 2'(bank)}, rand_tag()));
+      for (int k = 0; k < SECOND; k++) second.push_back(page_at({8'(30 + k), 2'(bank)}, rand_tag()));
+      for (int r = 0; r < 16; r++) begin
+        foreach (first[k]) send_access(first[k], 0, 0);
+        foreach (second[k]) send_access(second[k], 0, 0);
+      end
+      wait_idle();
+      queued_index = index_of(word_of(first[FIRST - 1]), 0);
+      if (model.table_entry[queued_index].tag != tag_of(first[FIRST - 1])) queued_index++;
+      other_index = index_of({8'd50, 2'(bank)}, 0);
+      pacing = 0;
+      for (int delay = 0; delay < LATEST; delay++) begin
+        for (int queued = 0; queued < 2; queued++) begin
+          bit [31:0] value;
+          bit [31:0] status;
+          hold_slots();
+          write_reg(DEBUG_INDEX, queued ? queued_index : other_index);
+          foreach (first[k]) send_access(first[k], 0, 0);
+          push_slot(read_slot(DEBUG_ENTRY_LO));
+          foreach (second[k]) send_access(second[k], 0, 0);
+          for (int k = 0; k < delay; k++) write_reg(LIFETIME, model.lifetime);
+          push_slot(read_slot(STATUS));
+          release_slots();
+          take_response(DEBUG_ENTRY_LO, value);
+          take_response(STATUS, status);
+          if (queued) idle_queued[delay] = status[1];
+          else idle_other[delay] = status[1];
+          wait_idle();
+        end
+      end
+      pacing = 1;
+      $display("bank %0d: idle with the word queued %b, with another word %b", bank, idle_queued, idle_other);
+      if ((idle_other & ~idle_queued) != 0 || (idle_queued & ~idle_other) == 0)
+        fail($sformatf("bank %0d: STATUS.IDLE with the debug word queued %b, with another word %b, by register writes before the read", bank, idle_queued, idle_other));
+    end
+    check_exact("debug reads of queued words");
   endtask
 
   // descriptor backpressure
@@ -1725,7 +2025,7 @@ module hmu_tb;
   task automatic pulse(bit core, bit fabric, real length = 20.0);
     if (core) rst_core_n = 0;
     if (fabric) rst_fabric_n = 0;
-    #(length);
+    pause(length, "reset pulse");
     rst_core_n = 1;
     rst_fabric_n = 1;
   endtask
@@ -1738,7 +2038,7 @@ module hmu_tb;
     background_traffic(60);
     wait_core(20 + rand_below(30));
     @(posedge clk_fabric);
-    #(phase);
+    pause(phase, label);
     log_accepted = 1;
     pulse(1, with_fabric);
     after_reset = accepted_log.size();
@@ -1771,7 +2071,7 @@ module hmu_tb;
     background_traffic(60);
     wait_core(20 + rand_below(40));
     @(posedge clk_fabric);
-    #(phase);
+    pause(phase, label);
     before_reset = accepted_log.size();
     pulse(0, 1);
     after_reset = accepted_log.size();
@@ -1794,17 +2094,30 @@ module hmu_tb;
   endtask
 
   // a core reset of the minimum length whose pin changes 0.3 ns after a
-  // core edge. the fabric edges repeat every 4 core edges, so the class of
-  // the last edge before the rise (mod 4) sets the phase of every later one
+  // core edge. the class is the quarter of the fabric period in which the
+  // last core edge before the rise falls, which sets the phase of the later
+  // edges. the rise is predicted from the measured period, so that the pin
+  // is low for the shortest whole number of core periods of at least 20 ns
   task automatic core_reset_aligned(int rise_class, output longint rise_index);
+    int length_edges;
+    int searched;
+    real period;
     @(posedge clk_core);
     #0.3;
-    while ((core_edges + 15) % 4 != rise_class) begin
+    period = measured_period();
+    length_edges = int'($ceil(20.0 / period - 0.001));
+    searched = 0;
+    while (fabric_quarter(edge_time(core_edges - 1) + real'(length_edges) * period) != rise_class) begin
+      searched++;
+      if (searched == 64) begin
+        fail($sformatf("no core edge in quarter %0d of the fabric period", rise_class));
+        break;
+      end
       @(posedge clk_core);
       #0.3;
     end
     rst_core_n = 0;
-    repeat (16) @(posedge clk_core);
+    repeat (length_edges) @(posedge clk_core);
     #0.3;
     rise_index = core_edges - 1;
     rst_core_n = 1;
@@ -1832,6 +2145,7 @@ module hmu_tb;
     longint rise_index;
     longint first_pop;
     int ready_edges;
+    int lead;
     int most;
     pop_pages.delete();
     for (int k = 0; k < 12; k++) begin
@@ -1845,7 +2159,12 @@ module hmu_tb;
 
     // the first pop shows as the first beat accepted after the FIFO was
     // full: 3 fabric edges to cross the read pointer and register
-    // rec_ready, and one more to take the beat
+    // rec_ready, and one more to take the beat. only one core edge can lie
+    // in that fabric period while the core period is the longer one
+    if (core_period <= fabric_period) begin
+      fail($sformatf("first pop: core period %0.3f ns not above the fabric period", core_period));
+      return;
+    end
     fill_after_core_reset(0, rise_index);
     while (accepted_time.size() < 9) @(posedge clk_fabric);
     first_pop = edge_from(accepted_time[8] - 4.0);
@@ -1861,6 +2180,10 @@ module hmu_tb;
     check_reg(ACCESSES, "first pop");
     check_reg(WRITES, "first pop");
 
+    // the fall is timed from the core edge lead cycles ahead of the first
+    // pop, the nearest one at least 0.2 ns further ahead than the largest step
+    lead = int'($ceil((BEFORE_POP[10] + 0.2) / measured_period()));
+
     // fine steps where the count is largest, coarse ones out to 5.6 ns
     most = 0;
     for (int rise_class = 0; rise_class < 4; rise_class++) begin
@@ -1874,14 +2197,13 @@ module hmu_tb;
         label = $sformatf("fabric reset %0.2f ns before the first pop, class %0d", before_pop, rise_class);
         fill_after_core_reset(rise_class, rise_index);
 
-        // the pin falls timed from the edge 5 cycles ahead of the first pop
         do begin
           @(posedge clk_core);
           #0.1;
-        end while (core_edges - 1 < rise_index + ready_edges - 5);
-        fall = edge_time(rise_index + ready_edges - 5)
-             + 5.0 * (edge_time(rise_index + ready_edges - 5) - edge_time(rise_index + ready_edges - 6)) - before_pop;
-        #(fall - $realtime);
+        end while (core_edges - 1 < rise_index + ready_edges - lead);
+        fall = edge_time(rise_index + ready_edges - lead)
+             + real'(lead) * (edge_time(rise_index + ready_edges - lead) - edge_time(rise_index + ready_edges - lead - 1)) - before_pop;
+        pause(fall - $realtime, label);
         if (accepted_log.size() != 16 || beats.size() != 4)
           fail($sformatf("%s: %0d beats in the FIFO and %0d waiting at the fall, not 8 and 4", label, accepted_log.size() / 2, beats.size()));
         pulse(0, 1);
@@ -1947,6 +2269,85 @@ module hmu_tb;
     check_exact("after scan");
   endtask
 
+  // rec_ready after resets of the minimum length. the core side ends its
+  // hold at the fifth core edge after rst_core_n rises, or at the fourth
+  // core edge after the fabric side drops its reset flag, three fabric
+  // edges after rst_fabric_n rises, whichever is later. rec_ready rises at
+  // the third fabric edge after that. a FIFO pointer cleared when it should
+  // be kept, or kept when it should be cleared, leaves the read pointer
+  // steps to make first
+  longint beats_at_clear = 0;
+  realtime core_path_end;
+  realtime fabric_path_end;
+
+  task automatic release_deadlines(bit core);
+    core_path_end = core ? 0 : $realtime;
+    fabric_path_end = 0;
+    fork
+      begin
+        if (core) begin
+          repeat (5) @(posedge clk_core);
+          repeat (3) @(posedge clk_fabric);
+          core_path_end = $realtime;
+        end
+      end
+      begin
+        repeat (3) @(posedge clk_fabric);
+        repeat (4) @(posedge clk_core);
+        repeat (3) @(posedge clk_fabric);
+        fabric_path_end = $realtime;
+      end
+    join_none
+  endtask
+
+  task automatic check_release(bit core, string label);
+    realtime rise;
+    wait_core(20 + rand_below(8));
+    #0.3;
+    if (core) beats_at_clear = accepted_beats;
+    pulse(core, 1);
+    rise = $realtime;
+    release_deadlines(core);
+    wait (core_path_end > 0 && fabric_path_end > 0);
+    #0.1;
+    if (rec_ready !== 1'b1) fail($sformatf("%s: rec_ready still low %0.3f ns after the reset pins rose", label, $realtime - rise));
+  endtask
+
+  // both resets with the FIFO pointers at several places, then fabric
+  // resets with one beat between them
+  task automatic reset_release_deadlines();
+    localparam int PLACES[8] = '{1, 2, 3, 4, 6, 9, 12, 15};
+    pulse(1, 1);
+    beats_at_clear = accepted_beats;
+    model.reset();
+    wait_ready();
+    foreach (PLACES[k]) begin
+      int place;
+      set_ctrl(1, 1);
+      drain();
+      wait_idle();
+      place = int'((accepted_beats - beats_at_clear) % 16);
+      while (place != PLACES[k]) begin
+        bit [39:0] page;
+        page = reset_pages[rand_below(reset_pages.size())];
+        model.access(page, 0, page_tier[page]);
+        beats.push_back({empty_slot(), access_slot(page, 0, page_tier[page])});
+        place = (place + 1) % 16;
+      end
+      drain();
+      check_release(1, $sformatf("both resets with the FIFO pointers at %0d", PLACES[k]));
+      model.reset();
+      wait_ready();
+    end
+    set_ctrl(1, 1);
+    for (int n = 0; n < 12; n++) begin
+      send_access(reset_pages[rand_below(reset_pages.size())], 0, 0);
+      drain();
+      check_release(0, $sformatf("fabric reset %0d", n));
+    end
+    check_exact("resets of the minimum length");
+  endtask
+
   task automatic test_resets();
     power_up();
     set_ctrl(1, 1);
@@ -1993,12 +2394,12 @@ module hmu_tb;
       drain();
       wait_idle();
       @(posedge clk_fabric);
-      #(0.1 * real'(rand_below(10)));
+      pause(0.1 * real'(rand_below(10)), "fabric reset with a beat offered");
       rst_fabric_n = 0;
       repeat (4) @(posedge clk_fabric);
       send_access(reset_pages[n % reset_pages.size()], 1, 0);
       flush();
-      #(20.0 + 0.1 * real'(rand_below(10)));
+      pause(20.0 + 0.1 * real'(rand_below(10)), "fabric reset with a beat offered");
       rst_fabric_n = 1;
       drain();
       check_reg(ACCESSES, $sformatf("beat offered in fabric reset %0d", n));
@@ -2034,7 +2435,7 @@ module hmu_tb;
       end
       wait_core(60 + rand_below(20));
       @(posedge clk_fabric);
-      #(0.1 * real'(rand_below(10)));
+      pause(0.1 * real'(rand_below(10)), "fabric reset behind a stalled read");
       before_reset = accepted_log.size();
       if (beats.size() == 0 || !later_than(last_accept_time, 20.0) || before_reset < 20)
         fail($sformatf("stalled FIFO: not full at the fabric reset (%0d slots accepted, %0d beats waiting)", before_reset, beats.size()));
@@ -2062,6 +2463,8 @@ module hmu_tb;
     fabric_reset_at_first_pop();
     $display("subtest scan_en high with writes queued");
     scan_with_writes_queued();
+    $display("subtest rec_ready after resets of the minimum length");
+    reset_release_deadlines();
   endtask
 
   // design review cases
@@ -2512,6 +2915,400 @@ module hmu_tb;
     check_loose("DR-7");
   endtask
 
+  // STATUS.DROP
+
+  // both resets as at power-up, with the pins released 0.3 ns after a core
+  // edge. the slots that follow wait in the bench until rec_ready rises, so
+  // the FIFO is full when READY rises and the core side then takes one slot
+  // per cycle. every pass with the same slots repeats cycle for cycle
+  task automatic restart_queued();
+    rst_core_n = 0;
+    rst_fabric_n = 0;
+    wait_core(30);
+    beats.delete();
+    pending_full = 0;
+    #0.3;
+    rst_core_n = 1;
+    rst_fabric_n = 1;
+    model.reset();
+    reset_sync_counts();
+  endtask
+
+  // a full table at count 1, a quarter of it at count 4, written with
+  // LIFETIME 0 so that every expiry field holds epoch 0. LIFETIME 1 expires
+  // the whole table at the first boundary, where the sweep asks to move
+  // each entry at count 4 down one queue more than the halving does, and
+  // offers again every append that the fill at full rate lost
+  localparam int SWEEP_WARM = 512;
+  localparam longint SWEEP_CLEAR = EPOCH_CYCLES - 40;
+  localparam longint SWEEP_CHECK = EPOCH_CYCLES + 1400;
+
+  bit [63:0] sweep_slots[$];
+  bit [63:0] filler_slot;
+
+  function automatic void build_sweep_slots();
+    bit [39:0] pages[$];
+    sweep_slots.delete();
+    for (int w = 0; w < WORDS; w++) begin
+      bit [29:0] tag;
+      tag = rand_tag();
+      pages.push_back(page_at(10'(w), tag));
+      pages.push_back(page_at(10'(w), tag ^ 30'h1555));
+    end
+    for (int k = pages.size() - 1; k > 0; k--) begin
+      int other;
+      bit [39:0] page;
+      other = rand_below(k + 1);
+      page = pages[k];
+      pages[k] = pages[other];
+      pages[other] = page;
+    end
+    sweep_slots.push_back(write_slot(CTRL, 0));
+    sweep_slots.push_back(write_slot(LIFETIME, 0));
+    foreach (pages[k]) sweep_slots.push_back(access_slot(pages[k], k % 2, k % 3 == 0));
+    for (int round = 0; round < 3; round++) begin
+      for (int k = 0; k < SWEEP_WARM; k++) sweep_slots.push_back(access_slot(pages[k], 0, 0));
+    end
+    sweep_slots.push_back(write_slot(LIFETIME, 1));
+    sweep_slots.push_back(read_slot(DROPPED));
+    sweep_slots.push_back(read_slot(EPOCH));
+    filler_slot = write_slot(STATUS, 32'hffff_ffff);
+  endfunction
+
+  // a slot reaches the register unit after the crossing and the ingress,
+  // a delay that the bench does not know but that is the same for every
+  // slot, and the unit takes a write or samples a read in the cycle of its
+  // slot. register slots with no record between them pass one per cycle,
+  // so a slot's cycle is that of the EPOCH read plus its distance from the
+  // read in slots. cycles here count from READY, epoch * 4096 + cycle
+  longint ruler_next;
+
+  typedef struct {
+    bit [7:0] address;
+    longint   cycle;
+  } timed_read_t;
+
+  timed_read_t ruler_reads[$];
+
+  function automatic void ruler_push(bit [63:0] slot);
+    push_slot(slot);
+    if (slot[63:62] == 2'd3) begin
+      timed_read_t read;
+      read.address = slot[39:32];
+      read.cycle = ruler_next;
+      ruler_reads.push_back(read);
+    end
+    ruler_next++;
+  endfunction
+
+  function automatic void ruler_fill(longint cycle);
+    while (ruler_next < cycle) ruler_push(filler_slot);
+  endfunction
+
+  function automatic longint absolute_cycle(bit [31:0] epoch_value);
+    return longint'(epoch_value[7:0]) * EPOCH_CYCLES + longint'(epoch_value[27:16]);
+  endfunction
+
+  typedef struct {
+    bit [31:0] fill_dropped;
+    longint    calibration;
+    bit [31:0] status_cleared;
+    bit [31:0] status_after;
+    bit [31:0] dropped_after;
+    bit [31:0] status_end;
+    bit [31:0] dropped_end;
+    bit [31:0] relinks_end;
+    longint    read_cycle[$];
+    bit [31:0] read_value[$];
+  } sweep_result_t;
+
+  // the survey reads DROPPED every other cycle through the sweep. a pass
+  // reads STATUS in the same cycles instead and clears DROPPED at clear_at,
+  // reading STATUS one cycle and DROPPED three cycles after that write
+  task automatic sweep_pass(bit survey, longint clear_at, output sweep_result_t result);
+    bit [31:0] value;
+    restart_queued();
+    ruler_reads.delete();
+
+    // fill, then the EPOCH read
+    foreach (sweep_slots[k]) push_slot(sweep_slots[k]);
+    for (int k = 0; k < 200; k++) push_slot(filler_slot);
+    take_response(DROPPED, result.fill_dropped);
+    take_response(EPOCH, value);
+    result.calibration = absolute_cycle(value);
+    ruler_next = result.calibration + 201;
+    if (ruler_next > SWEEP_CLEAR) fail($sformatf("sweep case: the records were through only at cycle %0d", result.calibration));
+
+    // DROPPED cleared once the sweep of epoch 0 is through
+    ruler_fill(SWEEP_CLEAR);
+    ruler_push(write_slot(DROPPED, 0));
+    ruler_push(read_slot(STATUS));
+    for (longint cycle = SWEEP_CLEAR + 3; cycle < SWEEP_CHECK - 1; cycle += 2) begin
+      if (!survey && cycle >= clear_at && ruler_next <= clear_at) begin
+        ruler_fill(clear_at);
+        ruler_push(write_slot(DROPPED, rand32()));
+        ruler_push(read_slot(STATUS));
+        ruler_push(filler_slot);
+        ruler_push(read_slot(DROPPED));
+      end
+      // a read right behind another waits a cycle for the response register
+      if (cycle <= ruler_next) continue;
+      ruler_fill(cycle);
+      ruler_push(read_slot(survey ? DROPPED : STATUS));
+    end
+    if (!survey && ruler_next <= clear_at) fail($sformatf("sweep case: no room for the clearing write at cycle %0d", clear_at));
+    ruler_fill(SWEEP_CHECK);
+    ruler_push(read_slot(EPOCH));
+    ruler_fill(SWEEP_CHECK + 4);
+    ruler_push(write_slot(CTRL, 1));
+    flush();
+
+    // responses in the order of the reads
+    foreach (ruler_reads[k]) begin
+      longint cycle;
+      cycle = ruler_reads[k].cycle;
+      take_response(ruler_reads[k].address, value);
+      if (ruler_reads[k].address == EPOCH) begin
+        if (absolute_cycle(value) != cycle)
+          fail($sformatf("sweep case: EPOCH read at cycle %0d where the slots put it at %0d", absolute_cycle(value), cycle));
+      end else if (k == 0) begin
+        result.status_cleared = value;
+      end else if (!survey && cycle == clear_at + 1) begin
+        result.status_after = value;
+      end else if (!survey && cycle == clear_at + 3) begin
+        result.dropped_after = value;
+      end else begin
+        result.read_cycle.push_back(cycle);
+        result.read_value.push_back(value);
+      end
+    end
+
+    // quiet point
+    wait_idle();
+    read_reg(STATUS, result.status_end);
+    read_reg(DROPPED, result.dropped_end);
+    read_reg(RELINKS, result.relinks_end);
+    if (!result.status_end[2]) fail("sweep case: STATUS.SWEPT is 0 at the quiet point, so the sweep may not be through");
+    check_quiet_drop("sweep case", result.status_end, result.dropped_end);
+  endtask
+
+  // passes repeat the survey up to the clearing write
+  function automatic void compare_pass(string label, sweep_result_t pass, sweep_result_t survey);
+    if (pass.fill_dropped != survey.fill_dropped || pass.calibration != survey.calibration ||
+        pass.status_cleared != survey.status_cleared || pass.relinks_end != survey.relinks_end)
+      fail($sformatf("%s: the pass does not repeat the survey (drops %0d/%0d, EPOCH read at %0d/%0d, STATUS %h/%h, RELINKS %0d/%0d)",
+                     label, pass.fill_dropped, survey.fill_dropped, pass.calibration, survey.calibration,
+                     pass.status_cleared, survey.status_cleared, pass.relinks_end, survey.relinks_end));
+  endfunction
+
+  // DROP in every STATUS read of a pass: before the write, set once the
+  // survey's DROPPED has counted a drop in the same cycle, and after the
+  // write, set once a drop has come at or after the write
+  function automatic void check_pass(string label, sweep_result_t pass, sweep_result_t survey, longint clear_at, longint drop_cycle,
+                                     bit drop_with_write);
+    int shown;
+    shown = 0;
+    foreach (pass.read_cycle[k]) begin
+      longint cycle;
+      int index;
+      bit expected;
+      cycle = pass.read_cycle[k];
+      index = int'((cycle - survey.read_cycle[0]) / 2);
+      if (cycle < clear_at) expected = survey.read_value[index] != 0;
+      else expected = drop_cycle >= clear_at;
+      if (pass.read_value[k][3] != expected && shown < 4) begin
+        fail($sformatf("%s: STATUS.DROP is %0d at cycle %0d, expected %0d", label, pass.read_value[k][3], cycle, expected));
+        shown++;
+      end
+    end
+    if (pass.status_after[3] != drop_with_write)
+      fail($sformatf("%s: STATUS.DROP is %0d in the cycle after the clearing write, expected %0d", label, pass.status_after[3], drop_with_write));
+    if (pass.dropped_after != pass.dropped_end)
+      fail($sformatf("%s: DROPPED %0d three cycles after the write, %0d at the end, though no drop came later", label, pass.dropped_after, pass.dropped_end));
+    if (pass.status_end[3] != (drop_cycle >= clear_at) || (pass.dropped_end != 0) != (drop_cycle >= clear_at))
+      fail($sformatf("%s: DROP %0d and DROPPED %0d at the end", label, pass.status_end[3], pass.dropped_end));
+    // at a cycle the survey read, the write leaves what the survey counted from there on
+    if ((clear_at - survey.read_cycle[0]) % 2 == 0 && pass.dropped_end != survey.dropped_end - survey.read_value[(clear_at - survey.read_cycle[0]) / 2])
+      fail($sformatf("%s: DROPPED %0d at the end, where the survey counted %0d drops from cycle %0d on", label, pass.dropped_end,
+                     survey.dropped_end - survey.read_value[(clear_at - survey.read_cycle[0]) / 2], clear_at));
+  endfunction
+
+  // the clearing write of DROPPED one cycle before, in and after the last
+  // drop of the sweep. the survey brackets that drop between two reads of
+  // DROPPED, two cycles apart, and a pass with the write at the later of
+  // the two cycles tells which it was. the sweep repeats cycle for cycle
+  // from the core reset on, and a register slot's cycle is known from the
+  // EPOCH read, so the write lands in the cycle that the bench names. the
+  // write in the cycle of the last drop must leave DROPPED above 0 and the
+  // write one cycle later must leave it at 0, which proves that the two met
+  task automatic drop_sweep_steps();
+    sweep_result_t survey;
+    sweep_result_t deciding;
+    sweep_result_t earlier;
+    sweep_result_t meeting;
+    sweep_result_t later;
+    int last;
+    longint step;
+    longint drop_cycle;
+    build_sweep_slots();
+    sweep_pass(1, 0, survey);
+    last = -1;
+    foreach (survey.read_value[k]) begin
+      if (k > 0 && survey.read_value[k] < survey.read_value[k - 1]) fail("survey: DROPPED fell with no write");
+      if (survey.read_value[k] != survey.dropped_end) last = k;
+    end
+    $display("sweep case: %0d drops in the fill, records through at cycle %0d, %0d drops after the clear at cycle %0d",
+             survey.fill_dropped, survey.calibration, survey.dropped_end, SWEEP_CLEAR);
+    if (survey.read_value[0] == 0 && survey.status_cleared[3]) fail("survey: STATUS.DROP is 1 after the clear with no drop since");
+    if (last < 0 || last + 1 >= survey.read_value.size() || survey.read_cycle[last] < EPOCH_CYCLES) begin
+      fail("survey: no drop in the sweep of epoch 1, or drops until the end of the survey");
+      return;
+    end
+    step = survey.read_cycle[last];
+    sweep_pass(0, step + 1, deciding);
+    if (deciding.dropped_end != 0) begin
+      drop_cycle = step + 1;
+      meeting = deciding;
+      sweep_pass(0, step, earlier);
+      sweep_pass(0, step + 2, later);
+    end else begin
+      drop_cycle = step;
+      later = deciding;
+      sweep_pass(0, step - 1, earlier);
+      sweep_pass(0, step, meeting);
+    end
+    $display("sweep case: last drop at epoch 1 cycle %0d, DROPPED %0d to %0d between the reads at cycles %0d and %0d",
+             drop_cycle - EPOCH_CYCLES, survey.read_value[last], survey.read_value[last + 1], step - EPOCH_CYCLES, step + 2 - EPOCH_CYCLES);
+    $display("  write one cycle before: DROP %0d DROPPED %0d", earlier.status_end[3], earlier.dropped_end);
+    $display("  write in the same cycle: DROP %0d DROPPED %0d, DROP %0d in the next cycle", meeting.status_end[3], meeting.dropped_end, meeting.status_after[3]);
+    $display("  write one cycle after: DROP %0d DROPPED %0d", later.status_end[3], later.dropped_end);
+    compare_pass("write before the last drop", earlier, survey);
+    compare_pass("write with the last drop", meeting, survey);
+    compare_pass("write after the last drop", later, survey);
+    // the two earlier writes differ by the drops of the cycle before the last
+    check_pass("write before the last drop", earlier, survey, drop_cycle - 1, drop_cycle, earlier.dropped_end > meeting.dropped_end);
+    check_pass("write with the last drop", meeting, survey, drop_cycle, drop_cycle, 1);
+    check_pass("write after the last drop", later, survey, drop_cycle + 1, drop_cycle, 0);
+    if (meeting.dropped_end == 0 || later.dropped_end != 0) fail("sweep case: the clearing write did not meet the last drop");
+    if (earlier.dropped_end < meeting.dropped_end) fail("sweep case: a write one cycle earlier kept fewer drops");
+  endtask
+
+  // fills at full rate, far above the relink rate
+  function automatic void fill_burst(int records);
+    for (int k = 0; k < records; k++) begin
+      bit [39:0] page;
+      page = random_page();
+      page_known[page] = 1;
+      page_tier[page] = 0;
+      push_slot(access_slot(page, 0, 0));
+    end
+  endfunction
+
+  task automatic drop_core_reset();
+    bit [31:0] status;
+    bit [31:0] dropped;
+    power_up();
+
+    // drops before the reset
+    set_ctrl(1, 0);
+    fill_burst(100);
+    read_reg(STATUS, status);
+    read_reg(DROPPED, dropped);
+    if (dropped == 0 || !status[3]) fail($sformatf("core reset case: DROP %0d and DROPPED %0d after a burst of fills", status[3], dropped));
+
+    // the pin falls while fills still arrive and are dropped
+    fill_burst(300);
+    flush();
+    wait_core(80);
+    rst_core_n = 0;
+    #10.0;
+    beats.delete();
+    pending_full = 0;
+    clear_accepted();
+    log_accepted = 1;
+    push_slot(read_slot(STATUS));
+    flush();
+    #10.0;
+    rst_core_n = 1;
+    model.reset();
+    reset_sync_counts();
+
+    // first slot after the reset
+    take_response(STATUS, status);
+    log_accepted = 0;
+    if (accepted_log.size() == 0 || accepted_log[0][63:62] != 2'd3 || accepted_log[0][39:32] != STATUS)
+      fail("core reset case: the STATUS read was not the first slot after the reset");
+    $display("core reset case: first STATUS after the reset reads %h", status);
+    if (!status[0] || status[2] || status[3])
+      fail($sformatf("core reset case: first STATUS after the reset reads %h, READY 1 SWEPT 0 DROP 0 expected", status));
+    check_reg(DROPPED, "core reset case");
+    set_ctrl(1, 0);
+    wait_idle();
+    read_reg(STATUS, status);
+    read_reg(DROPPED, dropped);
+    check_quiet_drop("core reset case", status, dropped);
+  endtask
+
+  task automatic drop_fabric_reset();
+    bit [31:0] status;
+    bit [31:0] dropped_before;
+    bit [31:0] dropped_after;
+
+    // DROP set at rest
+    set_ctrl(1, 0);
+    fill_burst(100);
+    flush();
+    wait_idle();
+    read_reg(STATUS, status);
+    read_reg(DROPPED, dropped_before);
+    if (!status[3] || dropped_before == 0) fail($sformatf("fabric reset case: DROP %0d and DROPPED %0d before the reset", status[3], dropped_before));
+
+    // fabric reset alone
+    pulse(0, 1);
+    read_reg(STATUS, status);
+    read_reg(DROPPED, dropped_after);
+    if (!status[3]) fail("fabric reset case: STATUS.DROP cleared by a fabric reset alone");
+    if (dropped_after != dropped_before) fail($sformatf("fabric reset case: DROPPED %0d before the reset and %0d after", dropped_before, dropped_after));
+
+    // a clearing write at rest
+    write_reg(DROPPED, 0);
+    read_reg(STATUS, status);
+    read_reg(DROPPED, dropped_after);
+    if (status[3] || dropped_after != 0) fail($sformatf("fabric reset case: DROP %0d and DROPPED %0d after the clearing write", status[3], dropped_after));
+
+    // fills dropped around a fabric reset
+    fill_burst(200);
+    flush();
+    wait_core(60);
+    pulse(0, 1);
+    drain();
+    wait_idle();
+    read_reg(STATUS, status);
+    read_reg(DROPPED, dropped_after);
+    if (!status[3] || dropped_after == 0) fail($sformatf("fabric reset case: DROP %0d and DROPPED %0d after fills around the reset", status[3], dropped_after));
+  endtask
+
+  task automatic test_drop_flag();
+    $display("subtest DROPPED cleared in the cycles around the last sweep drop");
+    drop_sweep_steps();
+    $display("subtest core reset while fills are dropped");
+    drop_core_reset();
+    $display("subtest fabric reset alone with DROP set");
+    drop_fabric_reset();
+  endtask
+
+  // every run ends at a quiet point, where DROP equals (DROPPED != 0)
+  task automatic final_quiet_point();
+    bit [31:0] status;
+    bit [31:0] dropped;
+    set_ctrl(1, model.select);
+    flush();
+    wait_idle();
+    read_reg(STATUS, status);
+    read_reg(DROPPED, dropped);
+    check_quiet_drop("end of the run", status, dropped);
+  endtask
+
   bit test_started = 0;
   bit test_done = 0;
 
@@ -2547,10 +3344,13 @@ module hmu_tb;
     end
   end
 
+  // the bench allows twelve runs, so the run of the registers also takes
+  // the cases of STATUS.DROP, which +test=drop_flag runs alone
   initial begin
     wait (test_started);
     if (test_name == "registers") begin
       test_registers();
+      test_drop_flag();
       test_done = 1;
     end
   end
@@ -2611,6 +3411,14 @@ module hmu_tb;
     end
   end
 
+  initial begin
+    wait (test_started);
+    if (test_name == "drop_flag") begin
+      test_drop_flag();
+      test_done = 1;
+    end
+  end
+
 
   initial begin
     model = new();
@@ -2619,10 +3427,12 @@ module hmu_tb;
     $display("test %s seed %0d core phase %0.2f ns fabric phase %0.2f ns", test_name, seed, core_phase, fabric_phase);
     test_started = 1;
     if (!(test_name inside {"workload", "full_table", "miss_heavy", "one_bank", "registers", "backpressure", "expiry",
-                            "resets", "review_lists", "review_epochs", "review_exact", "review_throughput"}))
+                            "resets", "review_lists", "review_epochs", "review_exact", "review_throughput", "drop_flag"}))
       fail($sformatf("unknown test %s", test_name));
-    else
+    else begin
       wait (test_done);
+      final_quiet_point();
+    end
     drain();
     wait_core(50);
     $display("checks: %0d exact, %0d list, %0d epoch steps, %0d promotions, %0d demotions",

@@ -1,25 +1,17 @@
-include = "signoff/hmu_eco.limits.toml"
-# the design with the change applied (make eco_source)
-design = "build/eco/design.json"
+include = "signoff/hmu_900.limits.toml"
+# design.json with clk_core at 1.111 ns, so that the bench and its power
+# workload run at this grade's period (make design_900)
+design = "design_900.json"
 
+# the layout's folder, which a run may point at a copy (-D layout=FOLDER)
 [vars]
-layout = "build/eco/flow"
-synthesis = "build/eco/synth"
-base = "build/flow"
+layout = "build/flow"
+synthesis = "build/synth"
 
 [files]
 synth = "$synthesis/hmu.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
-
-# a metal-only change on the layout of release 1.3, which the frozen flow
-# rebuilds; the change draws only on M2 to M5 and V1 to V4, so the layers
-# above stay as they are
-[frozen]
-start = "$base/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree", "ports"]
-layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
-reason = "STATUS.DROP is drawn on spare cells of release 1.3 without a change to its base layers"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -29,9 +21,12 @@ model = ["models/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
 
+# the functional constraints of both grades share one body and differ only
+# in the core period, in ps
 [[mode]]
 name = "func"
 sdc = ["constraints/hmu_func.sdc"]
+vars = { CLK_CORE_PERIOD = "1111" }
 
 [[mode]]
 name = "shift"
@@ -74,11 +69,11 @@ reason = "reset pins, each synchronized in its own domain"
 # released hand-off views, compared with the ones rebuilt from the layout
 [[rebuilt]]
 committed = "views/hmu.lef"
-built = "build/eco/views/hmu.lef"
+built = "build/views/hmu.lef"
 
 [[rebuilt]]
 committed = "views/hmu_*.lib"
-built = "build/eco/views/hmu_*.lib"
+built = "build/views/hmu_*.lib"
 
 # reserved bits of both record slots
 [[allow]]
@@ -86,62 +81,32 @@ what = "unread_input"
 names = ["rec_data[40]", "rec_data[41]", "rec_data[42]", "rec_data[43]", "rec_data[44]", "rec_data[45]", "rec_data[46]", "rec_data[47]", "rec_data[48]", "rec_data[49]", "rec_data[50]", "rec_data[51]", "rec_data[52]", "rec_data[53]", "rec_data[54]", "rec_data[55]", "rec_data[56]", "rec_data[57]", "rec_data[58]", "rec_data[59]", "rec_data[104]", "rec_data[105]", "rec_data[106]", "rec_data[107]", "rec_data[108]", "rec_data[109]", "rec_data[110]", "rec_data[111]", "rec_data[112]", "rec_data[113]", "rec_data[114]", "rec_data[115]", "rec_data[116]", "rec_data[117]", "rec_data[118]", "rec_data[119]", "rec_data[120]", "rec_data[121]", "rec_data[122]", "rec_data[123]"]
 reason = "bits 59:40 of each record slot are reserved and ignored, as the interface states, so the FIFO does not store them"
 
-# the planted faults of the frozen design, each applied before the change
-# is copied and patched again
 # forwarding of back-to-back updates to one table word (DR-12)
 [[fault]]
 patch = "tests/cases/fault_forwarding.patch"
-build = "make eco_source"
 fails = "bench:run/test=review_exact,seed=11"
 
 # replay of old record FIFO beats after a fabric reset alone (R2-2)
 [[fault]]
 patch = "tests/cases/fault_fifo_replay.patch"
-build = "make eco_source"
 fails = "bench:run/test=resets,seed=8"
 
 # a relink that starts before the one ahead of it has written its words (DR-2)
 [[fault]]
 patch = "tests/cases/fault_relink_overlap.patch"
-build = "make eco_source"
 fails = "bench:run/test=review_lists,seed=9"
 
 # a clearing write of DROPPED that loses a drop in the same cycle (DR-20)
 [[fault]]
-name = "drop_lost_at_clear"
-build = "make eco_source && patch -d build/eco/source -p1 < tests/cases/fault_drop_clear.patch"
+patch = "tests/cases/fault_drop_clear.patch"
 fails = "bench:run/test=registers,seed=5"
 
 # a core reset that leaves STATUS.DROP set
 [[fault]]
-name = "drop_kept_through_reset"
-build = "make eco_source && patch -d build/eco/source -p1 < tests/cases/fault_drop_reset_kept.patch"
+patch = "tests/cases/fault_drop_reset_kept.patch"
 fails = "bench:run/test=registers,seed=5"
 
 # a write to DROPPED that leaves STATUS.DROP set
 [[fault]]
-name = "drop_never_cleared"
-build = "make eco_source && patch -d build/eco/source -p1 < tests/cases/fault_drop_never_cleared.patch"
+patch = "tests/cases/fault_drop_never_cleared.patch"
 fails = "bench:run/test=registers,seed=5"
-
-# targets of the change
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "standard_cell_power_mw"
-value = "power_mw - macro_power_mw - pad_power_mw"
-max = 6.3
