@@ -252,6 +252,14 @@ close $report
 puts [exec cat $build_dir/reports/scan_chains.txt]
 
 global_connect
+
+# the spares keep their masters: the timing-driven pass below resized two
+# spare flops of a trial at 1.111 ns, and the larger one overlapped its
+# neighbour in the fixed group; the flag goes again, since the scan enable
+# tree reconnects the spare flops later
+set spare_cells [get_cells ${spare_prefix}*]
+set_dont_touch $spare_cells
 global_placement -incremental -timing_driven -density $place_density -keep_resize_below_overflow $place_keep_resize
+unset_dont_touch $spare_cells
 
 write_db $build_dir/5_stitch.odb
