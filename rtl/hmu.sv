@@ -174,6 +174,7 @@ module hmu
     .pipe_empty            (table_pipe_empty),
     .idle                  (table_idle),
     .epoch_number          (epoch_number),
+    .epoch_boundary        (epoch_boundary),
     .lifetime              (lifetime),
     .sweep_valid           (sweep_valid),
     .sweep_urgent          (sweep_urgent),

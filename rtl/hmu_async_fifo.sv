@@ -77,9 +77,14 @@ module hmu_async_fifo #(
   assign write_bin_next = write_bin + POINTER_W'(write_enable);
   assign read_bin_sync = from_gray(read_gray_sync);
 
-  // a fill above DEPTH only occurs while one side restarts, and counts as full
-  assign write_fill = write_bin_next - read_bin_sync;
-  assign write_full_next = write_fill[ADDRESS_W];
+  // a fill above DEPTH only occurs while one side restarts, and counts as full.
+  // both fills are formed ahead of the late write enable, which then selects
+  // one
+  logic [POINTER_W-1:0] write_fill_held;
+
+  assign write_fill_held = write_bin - read_bin_sync;
+  assign write_fill = write_fill_held + 1'b1;
+  assign write_full_next = write_enable ? write_fill[ADDRESS_W] : write_fill_held[ADDRESS_W];
 
   always_ff @(posedge write_clk) begin
     if (write_clear) begin

@@ -27,16 +27,10 @@ module hmu_relink_fifo
   logic [1:0] staged_count;
   logic [PTR_BITS:0] occupied;
 
-  // pushes arrive late from the table update, so they are staged for a cycle before the write decode
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      staged_push <= '0;
-      staged_request <= '0;
-    end else begin
-      staged_push <= push;
-      staged_request <= push_request;
-    end
-  end
+  // pushes come from registers in the table unit, a cycle after the table
+  // update that made them, and were counted against the room then
+  assign staged_push = push;
+  assign staged_request = push_request;
 
   // room from registered state only
   assign staged_count = {1'b0, staged_push[0]} + {1'b0, staged_push[1]};
@@ -87,6 +81,6 @@ module hmu_relink_fifo
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) push_count <= room);
+  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) count + (PTR_BITS + 1)'(push_count) <= (PTR_BITS + 1)'(DEPTH));
 
 endmodule

@@ -14,6 +14,7 @@ module hmu_table
   output logic idle,
 
   input  logic [EPOCH_W-1:0] epoch_number,
+  input  logic epoch_boundary,
   input  logic [EPOCH_W-1:0] lifetime,
 
   // sweep
@@ -89,7 +90,10 @@ module hmu_table
     end
   end
 
-  assign epoch_change = (epoch_number != c3_epoch);
+  // the epoch number steps only in the cycle of the boundary strobe, which
+  // comes from a register and so keeps the number compare off the bank
+  // arbitration
+  assign epoch_change = epoch_boundary;
 
   // c1 hash
   /* verilator lint_off UNUSEDSIGNAL */
@@ -234,33 +238,6 @@ module hmu_table
   assign debug_ready = |debug_grant;
   assign select_ready = |select_grant;
 
-  // relink offers, one of each class per cycle at most
-  logic any_record;
-  logic any_mark;
-  logic [WAYS-1:0] any_sweep;
-  relink_t record_payload;
-  relink_t mark_payload;
-  relink_t [WAYS-1:0] sweep_payload;
-
-  always_comb begin
-    any_record = 1'b0;
-    any_mark = 1'b0;
-    any_sweep = '0;
-    record_payload = '0;
-    mark_payload = '0;
-    sweep_payload = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      any_record = any_record || record_offer[bank];
-      any_mark = any_mark || mark_offer[bank];
-      any_sweep = any_sweep | sweep_offer[bank];
-      record_payload = record_payload | ({$bits(relink_t){record_offer[bank]}} & record_relink[bank]);
-      mark_payload = mark_payload | ({$bits(relink_t){mark_offer[bank]}} & mark_relink[bank]);
-      for (int way = 0; way < WAYS; way++) begin
-        sweep_payload[way] = sweep_payload[way] | ({$bits(relink_t){sweep_offer[bank][way]}} & sweep_relink[bank][way]);
-      end
-    end
-  end
-
   // room is taken in the order record, mark, sweep way 0, sweep way 1. each
   // claim rests on which operations stand in c4, known from registers at the
   // start of the cycle, and not on whether the ones ahead offer a request;
@@ -279,40 +256,129 @@ module hmu_table
   assign sweep_accept[0] = (relink_room > before_sweep);
   assign sweep_accept[1] = ({1'b0, relink_room} > ({1'b0, before_sweep} + {2'b0, sweep_in_c4}));
 
-  logic [3:0] offered;
+  // offers are registered in each bank at the end of c4 and packed into the
+  // two relink slots in the next cycle, so that the late c4 result of a bank
+  // crosses no wire to the link unit in its own cycle. a bank holds one
+  // operation, so it offers in slot 0 (record, mark or sweep way 0) and, for a
+  // sweep, in slot 1 (way 1)
+  logic [BANKS-1:0] c5_record;
+  logic [BANKS-1:0] c5_mark;
+  logic [BANKS-1:0][WAYS-1:0] c5_sweep;
+  relink_t [BANKS-1:0][WAYS-1:0] c5_relink;
+  logic [BANKS-1:0][WAYS-1:0] c5_dropped;
+  logic [BANKS-1:0][WAYS-1:0] offer_taken;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_offer
+    logic [WAYS-1:0] offered;
+    logic [WAYS-1:0] taken;
+    relink_t first;
+
+    assign offer_taken[bank] = taken;
+
+    assign offered[0] = record_offer[bank] || mark_offer[bank] || sweep_offer[bank][0];
+    assign offered[1] = sweep_offer[bank][1];
+    assign taken[0] = (record_offer[bank] && record_accept) || (mark_offer[bank] && mark_accept)
+                   || (sweep_offer[bank][0] && sweep_accept[0]);
+    assign taken[1] = sweep_offer[bank][1] && sweep_accept[1];
+    assign first = record_offer[bank] ? record_relink[bank] : (mark_offer[bank] ? mark_relink[bank] : sweep_relink[bank][0]);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        c5_record[bank] <= 1'b0;
+        c5_mark[bank] <= 1'b0;
+        c5_sweep[bank] <= '0;
+        c5_dropped[bank] <= '0;
+      end else begin
+        c5_record[bank] <= record_offer[bank] && record_accept;
+        c5_mark[bank] <= mark_offer[bank] && mark_accept;
+        c5_sweep[bank] <= sweep_offer[bank] & sweep_accept;
+        c5_dropped[bank] <= offered & ~taken;
+      end
+    end
+
+    // payloads load only with an offer
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        c5_relink[bank] <= '0;
+      end else begin
+        if (offered[0]) begin
+          c5_relink[bank][0] <= first;
+        end
+        if (offered[1]) begin
+          c5_relink[bank][1] <= sweep_relink[bank][1];
+        end
+      end
+    end
+  end
+
+  // the number of pushes is also registered as such, so that the relink
+  // FIFO's room, which every bank's c4 reads, starts from one register
+  // beside the FIFO and not from the banks' offer registers
+  logic [2:0] taken_total;
+  logic [1:0] push_count;
+
+  always_comb begin
+    taken_total = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      taken_total = taken_total + {2'b0, offer_taken[bank][0]} + {2'b0, offer_taken[bank][1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      push_count <= '0;
+    end else begin
+      push_count <= {taken_total >= 3'd2, taken_total >= 3'd1};
+    end
+  end
+
+  // packing, one cycle after c4
   logic [3:0] accepted;
   relink_t [3:0] payload;
 
-  assign offered = {any_sweep[1], any_sweep[0], any_mark, any_record};
-  assign accepted = offered & {sweep_accept[1], sweep_accept[0], mark_accept, record_accept};
-  assign payload = {sweep_payload[1], sweep_payload[0], mark_payload, record_payload};
+  always_comb begin
+    accepted = '0;
+    payload = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      accepted[0] = accepted[0] || c5_record[bank];
+      accepted[1] = accepted[1] || c5_mark[bank];
+      accepted[2] = accepted[2] || c5_sweep[bank][0];
+      accepted[3] = accepted[3] || c5_sweep[bank][1];
+      payload[0] = payload[0] | ({$bits(relink_t){c5_record[bank]}} & c5_relink[bank][0]);
+      payload[1] = payload[1] | ({$bits(relink_t){c5_mark[bank]}} & c5_relink[bank][0]);
+      payload[2] = payload[2] | ({$bits(relink_t){c5_sweep[bank][0]}} & c5_relink[bank][0]);
+      payload[3] = payload[3] | ({$bits(relink_t){c5_sweep[bank][1]}} & c5_relink[bank][1]);
+    end
+  end
+
+  logic [1:0] packed_push;
 
   always_comb begin
     logic filled;
-    relink_push = '0;
+    packed_push = '0;
     relink_request = '0;
     filled = 1'b0;
     for (int request = 0; request < 4; request++) begin
       if (accepted[request]) begin
         if (!filled) begin
-          relink_push[0] = 1'b1;
+          packed_push[0] = 1'b1;
           relink_request[0] = payload[request];
           filled = 1'b1;
         end else begin
-          relink_push[1] = 1'b1;
+          packed_push[1] = 1'b1;
           relink_request[1] = payload[request];
         end
       end
     end
   end
 
-  // statistics, one cycle after c4
-  logic [2:0] dropped;
+  assign relink_push = push_count;
 
+  // statistics, one cycle after c4
   always_comb begin
-    dropped = '0;
-    for (int request = 0; request < 4; request++) begin
-      dropped = dropped + {2'b0, offered[request] && !accepted[request]};
+    stat_dropped = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      stat_dropped = stat_dropped + {2'b0, c5_dropped[bank][0]} + {2'b0, c5_dropped[bank][1]};
     end
   end
 
@@ -322,13 +388,11 @@ module hmu_table
       stat_write <= 1'b0;
       stat_miss <= 1'b0;
       stat_eviction <= 1'b0;
-      stat_dropped <= '0;
     end else begin
       stat_access <= |bank_record_valid;
       stat_write <= |bank_record_write;
       stat_miss <= |bank_record_miss;
       stat_eviction <= |bank_record_eviction;
-      stat_dropped <= dropped;
     end
   end
 
@@ -364,11 +428,16 @@ module hmu_table
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) $onehot0(bank_record_valid))
     else $error("two records in c4");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) !(relink_push[0] && (relink_room == 2'd0)))
-    else $error("relink push without room");
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) epoch_change == (epoch_number != c3_epoch))
+    else $error("epoch strobe and epoch number disagree");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) !(relink_push[1] && (relink_room != 2'd2)))
-    else $error("second relink push without room");
+  // the requests taken in c4 fit the room, and the registered count equals
+  // the packed slots
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) taken_total <= {1'b0, relink_room})
+    else $error("relink requests taken beyond the room");
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) relink_push == packed_push)
+    else $error("relink push count differs from the packed slots");
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) !(relink_push[1] && !relink_push[0]))
     else $error("relink slot 1 used before slot 0");

@@ -238,6 +238,54 @@ module hmu_table_bank
   assign issue = sweep_grant || record_grant || debug_grant || select_grant;
   assign read = issue && !skip;
 
+  // compares for the c3 copy select, one cycle ahead. the word in c4 next
+  // cycle is the one in c3 now, and a queue entry's set next cycle is c4's if
+  // this cycle pushes into it; the entry that merges already holds c4's set
+  logic [3:0] ahead_equal;
+  logic ahead_next;
+  logic push_equal;
+  logic [DEPTH-1:0] held_equal;
+  logic [DEPTH-1:0] match_next;
+  logic ahead_selected;
+  logic [DEPTH-1:0] queue_matched;
+
+  always_comb begin
+    for (int request = 0; request < 4; request++) begin
+      ahead_equal[request] = (c3_set == request_set[request]);
+    end
+    if (sweep_urgent_request) begin
+      ahead_next = ahead_equal[0];
+    end else if (record_request) begin
+      ahead_next = ahead_equal[1];
+    end else if (debug_request) begin
+      ahead_next = ahead_equal[2];
+    end else if (select_request) begin
+      ahead_next = ahead_equal[3];
+    end else begin
+      ahead_next = ahead_equal[0];
+    end
+    ahead_next = ahead_next && c3_valid && c3_writer;
+  end
+
+  assign push_equal = (c4_set == issue_set);
+
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      held_equal[entry] = (queue_set[entry] == issue_set);
+      match_next[entry] = (queue_push && (queue_tail == POSITION_W'(entry))) ? push_equal : held_equal[entry];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ahead_selected <= 1'b0;
+      queue_matched <= '0;
+    end else begin
+      ahead_selected <= ahead_next;
+      queue_matched <= match_next;
+    end
+  end
+
   // c3 registers
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -283,7 +331,7 @@ module hmu_table_bank
   logic [TABLE_W-1:0] capture_word;
   logic expiry_on;
 
-  assign ahead_match = c4_valid && c4_writer && (c4_set == c3_set);
+  assign ahead_match = ahead_selected;
 
   // merging leaves at most one queue entry per word. the entry written to the
   // macro in the c2 cycle still holds its word, because a push never lands on
@@ -291,8 +339,8 @@ module hmu_table_bank
   // read can need it
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      popped_select[entry] = popped_valid && (popped_position == POSITION_W'(entry)) && (queue_set[entry] == c3_set);
-      queue_select[entry] = queue_used[entry] && (queue_set[entry] == c3_set);
+      popped_select[entry] = popped_valid && (popped_position == POSITION_W'(entry)) && queue_matched[entry];
+      queue_select[entry] = queue_used[entry] && queue_matched[entry];
     end
   end
 
@@ -308,15 +356,23 @@ module hmu_table_bank
     end
   end
 
-  // halving for the epoch of the next cycle, raw words for debug reads
+  // halving for the epoch of the next cycle, raw words for debug reads. the
+  // macro word is halved before the select, so that its late read data meets
+  // one mux only
+  entry_t [WAYS-1:0] queue_halved;
+  entry_t [WAYS-1:0] read_halved;
+
   assign older_word = (queue_match || popped_match) ? queue_word : ram_rdata;
   assign expiry_on = (lifetime != '0);
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      older_halved[way] = halve(older_word[way*64 +: 64], c3_epoch, expiry_on);
+      queue_halved[way] = halve(queue_word[way*64 +: 64], c3_epoch, expiry_on);
+      read_halved[way] = halve(ram_rdata[way*64 +: 64], c3_epoch, expiry_on);
     end
   end
+
+  assign older_halved = (queue_match || popped_match) ? queue_halved : read_halved;
 
   // the op one cycle ahead is taken straight from its c4 result, which is already
   // halved for this epoch
@@ -679,6 +735,20 @@ module hmu_table_bank
   // the entry leaving for the macro keeps its word for one more cycle
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) !(queue_pop && queue_push && (queue_tail == queue_head)))
     else $error("bank %0d: push onto the entry being written to the macro", BANK);
+
+  // the selects taken from last cycle's compares equal the direct ones
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0)
+    ahead_match == (c4_valid && c4_writer && (c4_set == c3_set)))
+    else $error("bank %0d: c4 copy select differs from its compare", BANK);
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if ((rst === 1'b0) && (scan_en === 1'b0) && (queue_used[entry] || (popped_valid && popped_position == POSITION_W'(entry)))) begin
+        assert (queue_matched[entry] == (queue_set[entry] == c3_set))
+          else $error("bank %0d: queue copy select of entry %0d differs from its compare", BANK, entry);
+      end
+    end
+  end
 
   // an op without a macro read must find its word in flight
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) !(c3_valid && c3_skip && !(ahead_match || queue_match || popped_match)))
