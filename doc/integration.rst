@@ -10,7 +10,101 @@ the run named in the README, and from the sign-off of that layout, whose
 figures are recorded in the run record Release 1.3, except where a table
 names another release. Release 1.4 changes that layout in metal only, and
 its port and clock figures are those of release 1.3 to 0.1 ps (next
-section). Each table names the corner and the source.
+section). Each table names the corner and the source. Figures marked as
+trial come from a trial layout of the 900 MHz grade, built while the RTL
+still changes; they show the scale of each figure, and ``make
+views_readback`` gives those of the release layout in their place.
+
+Speed grades
+------------
+
+The block is signed off in two configurations on one layout, which
+differ in the period of ``clk_core`` alone:
+
+=========  ============  ========================
+grade      ``clk_core``  sign-off configuration
+=========  ============  ========================
+900 MHz    1.111 ns      ``hmu_900``
+800 MHz    1.25 ns       ``hmu``
+=========  ============  ========================
+
+Everything else is the same at both grades: ``clk_fabric`` at 1.0 ns, the
+shift clock at 10 ns, the uncertainties, the derates, the drivers and
+loads, and the port budgets of 400 ps on the record stream and 560 ps on
+the descriptor stream. The layout is built against the 900 MHz
+constraints.
+
+The top takes one set of views for both grades: the GDS, both netlists,
+the parasitics, the abstract and the two timing models. Only the hand-off
+constraints of the functional mode come once for each grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - functional mode
+     - shift mode
+   * - 900 MHz
+     - ``hmu_func_900_slow.sdc``, ``hmu_func_900_fast.sdc``
+     - ``hmu_shift_slow.sdc``, ``hmu_shift_fast.sdc``
+   * - 800 MHz
+     - ``hmu_func_800_slow.sdc``, ``hmu_func_800_fast.sdc``
+     - ``hmu_shift_slow.sdc``, ``hmu_shift_fast.sdc``
+
+The two functional files of one corner differ in the period of
+``clk_core`` and in their comments. They name the same reference
+registers, since the block has one clock tree. The timing models are
+written from the 900 MHz functional constraints, and their arcs do not
+depend on the core period: models written at 1.111 ns and at 1.25 ns from
+the trial layout were the same line for line. The top therefore times the
+800 MHz grade with the same models and the 800 MHz constraints.
+
+The port budgets count from the clock's arrival at a register near the
+mean arrival of the block's registers. Of the core period the top takes
+560 ps for the descriptor outputs and 38 ps of setup uncertainty, which
+leaves the block 513 ps from that arrival to the ``desc_valid`` and
+``desc_data`` pins at 900 MHz, and 652 ps at 800 MHz. Release 1.3 took
+344.6 ps of it through the slow model (652 ps less its 307.4 ps of
+slack), which leaves 168.4 ps at 900 MHz on the same paths. The port
+table of ``make views_readback`` gives the budget and the share that the
+slow model takes at each grade (trial: 327.7 ps taken, 185.3 ps left at
+900 MHz).
+
+The controller's own side of the descriptor stream has the 560 ps from the
+same arrival, so its 900 MHz budget rests on the insertion of
+``clk_core`` from the block's clock pin to its registers. The insertion is
+the same at both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core`` insertion
+     - SS
+     - FF
+     - source
+   * - mean arrival at the registers, with the derates and a
+       BUFx4_ASAP7_75t_R at the pin
+     - 256.5 ps
+     - 162.9 ps
+     - trial, ``make views_readback``
+   * - arrival at the reference register, early to late
+     - 222.1 to 290.9 ps
+     - 143.1 to 182.8 ps
+     - trial, ``make views_readback``
+   * - clock tree path of the timing model, min to max
+     - 217.8 to 277.9 ps
+     - 137.7 to 182.0 ps
+     - trial, ``make views_readback``
+   * - mean arrival at the registers
+     - 272.5 ps
+     - 174.0 ps
+     - sign-off of release 1.3
+
+The controller's registers that exchange descriptors with the block are
+balanced against the mean arrival at both grades. The 139 ps that the
+shorter period takes come off the block's share alone, from 652 to 513 ps,
+and the controller keeps its 560 ps. Port slacks at both grades are under
+Port timing.
 
 Changes from release 1.3 to release 1.4
 ---------------------------------------
@@ -261,13 +355,16 @@ link macro of column 2, beside the column pair.
 Clocks
 ------
 
-==============  ========  ==================================================
-clock           period    source and use
-==============  ========  ==================================================
-``clk_core``    1.25 ns   controller spine, southwest corner, all core logic
-``clk_fabric``  1.0 ns    fabric side, west edge, FIFO write side only
-shift           10 ns     both clock pins during scan shift
-==============  ========  ==================================================
+==============  =================  ==================================================
+clock           period             source and use
+==============  =================  ==================================================
+``clk_core``    1.111 or 1.25 ns   controller spine, southwest corner, all core logic
+``clk_fabric``  1.0 ns             fabric side, west edge, FIFO write side only
+shift           10 ns              both clock pins during scan shift
+==============  =================  ==================================================
+
+``clk_core`` runs at 1.111 ns in the 900 MHz grade and at 1.25 ns in the
+800 MHz grade (section Speed grades).
 
 The two functional clocks are asynchronous. Every path between them crosses
 through the record FIFO's Gray pointers or a two-flop synchronizer, so the
@@ -322,16 +419,18 @@ ports                          clock       budget at the top       delay
 ``scan_*``                     shift       input and output delay  3 ns
 =============================  ==========  ======================  =======
 
-Each budget counts from the clock's arrival at one register near the mean
-arrival of its clock (the hand-off constraints name it), and the minimum
-budget at every port is 0 ps. The top drives each input with the strength
+The budgets are the same at both grades. Each budget counts from the
+clock's arrival at one register near the mean arrival of its clock (the
+hand-off constraints name it), and the minimum budget at every port is
+0 ps. The top drives each input with the strength
 of a BUFx4_ASAP7_75t_R and loads each output with at most 5 fF. Descriptors
 leave from registers, and ``rec_ready`` is registered. The descriptor DMA
 sits across the controller, which the 560 ps output budget allows for.
 
 The slacks below are what the block leaves at each port within these
 budgets, timed by the router on the routed database with the sign-off
-extraction (``make views_readback``, release 1.3), worst of each group.
+extraction (``make views_readback``, release 1.3, whose core clock ran at
+1.25 ns), worst of each group.
 The hand-off constraints give the same slack as the working constraints
 at every port, to 0.00 ps. The model columns time the timing model in place
 of the block with the same budgets, the reference register's arrival at the
@@ -379,6 +478,59 @@ setup slack as 24.7 ps at SS and its worst hold slack as 2.7 ps at FF
 take 4 to 6 ps of hold inside a block; every port keeps more than 10 ps
 through the fast model. In functional mode the scan ports are bounded to
 1 ns and have no hold check.
+
+Port targets at both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views_readback`` times the block and both models in the functional
+mode at each grade and in shift mode, and fails where a port misses one of
+these targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - timings
+     - limit
+   * - hold through the fast model at FF, every port
+     - both modes, both grades
+     - at least 10 ps
+   * - setup through the slow model at SS, every port
+     - functional mode at 900 MHz, shift mode
+     - at least 20 ps
+   * - hand-off constraints against the working ones, every port and check
+     - both modes, both grades, SS and FF
+     - within 1 ps
+
+The setup figures at 800 MHz are reported against no target, since the
+longer period only adds to them at the core ports and leaves the fabric
+ports as they are. The reset pins have no arcs in the models and stand
+outside the targets (section Resets).
+
+Least slack of each group through the models on the trial layout, with the
+hand-off constraints of each grade:
+
+=============================  ===============  ===============  ==========
+ports                          setup, SS        setup, SS        hold, FF
+                               900 MHz          800 MHz          both
+=============================  ===============  ===============  ==========
+``rec_data``                   266.3 ps         266.3 ps         12.6 ps
+``rec_valid``                  118.2 ps         118.2 ps         34.5 ps
+``rec_ready``                  337.0 ps         337.0 ps         36.0 ps
+``desc_ready``                 84.4 ps          223.4 ps         22.5 ps
+``desc_valid``                 199.4 ps         338.4 ps         34.5 ps
+``desc_data``                  185.3 ps         324.3 ps         13.9 ps
+``scan_in[11:0]``, shift       6,533.9 ps       6,533.9 ps       12.3 ps
+``scan_out[11:0]``, shift      6,483.4 ps       6,483.4 ps       15.8 ps
+``scan_in[15:12]``, shift      6,772.8 ps       6,772.8 ps       12.4 ps
+``scan_out[15:12]``, shift     6,606.8 ps       6,606.8 ps       47.1 ps
+=============================  ===============  ===============  ==========
+
+On the trial layout every target was met, the hand-off constraints gave
+the working constraints' slack to 0.00 ps at all 346 functional port
+checks of each grade and all 222 shift port checks, at SS and at FF, and
+the sign-off timer read a worst setup slack of 24.5 ps and a worst hold
+slack of 4.2 ps at 900 MHz.
 
 Resets
 ------
@@ -480,14 +632,20 @@ be read or lacks a section.
      - parasitics of every signal net
      - SS, TT, FF
      - the platform's extraction rules, one set for all three corners
-   * - ``hmu_func_slow.sdc``, ``hmu_shift_slow.sdc``
-     - constraints of each mode in standard commands
+   * - ``hmu_func_900_slow.sdc``, ``hmu_func_800_slow.sdc``
+     - constraints of the functional mode at each grade in standard commands
      - SS, setup and hold
-     - the working constraints and the reference register at SS
-   * - ``hmu_func_fast.sdc``, ``hmu_shift_fast.sdc``
-     - constraints of each mode in standard commands
+     - the working constraints at the grade's core period and the reference
+       register at SS
+   * - ``hmu_func_900_fast.sdc``, ``hmu_func_800_fast.sdc``
+     - constraints of the functional mode at each grade in standard commands
      - FF, setup and hold
-     - the working constraints and the reference register at FF
+     - the working constraints at the grade's core period and the reference
+       register at FF
+   * - ``hmu_shift_slow.sdc``, ``hmu_shift_fast.sdc``
+     - constraints of the shift mode, for both grades, in standard commands
+     - SS or FF, setup and hold
+     - the working constraints and the reference register at the corner
    * - ``hmu.lef``
      - abstract
      - none
@@ -515,25 +673,39 @@ value of ``scan_en``, the derates (cells 1.11 and 0.89, wires 1.05 and 0.95,
 macros 1.16 and 0.84), the 80 ps data and 50 ps clock transition limits, the
 drivers and loads, the port budgets, and the bounds on the crossings and
 reset pins, each with its reason. They name the block's ports and cells, so
-at the top they apply to the block's instance. Each mode has one file for
-each corner, and a check at a corner must read that corner's file. The port
+at the top they apply to the block's instance. The functional mode has one
+file for each grade and corner, the shift mode one for each corner, and a
+check at a corner must read that corner's file of its grade. The port
 budgets count from the clock arrival at one register near the clock's mean
 arrival, named with ``-reference_pin``, so the timer reads that register's
 arrival at the corner being timed, with the clock path's derates and the
 common-path credit between it and the register at the port. The working
 constraints pick that register at each corner anew, and the pick differs
 between SS and FF, hence the two files. Each file's comments give the
-register's early and late arrival at its corner.
+register's early and late arrival at its corner. The functional files of
+both grades are filled from one template, as the working constraints of
+both grades share one body, each from the block timed at its own grade's
+core period.
 
 ``make views_readback`` times the routed block under every hand-off file
-and under the working constraints, in both modes at SS and FF, and fails if
-any port's setup or hold slack differs by more than 1 ps (release 1.3:
-0.00 ps at all 568 port checks of each corner); a spoiled copy of a file
-must make it fail (``make test_views_readback``).
+and under the working constraints, in the functional mode at each grade
+and in shift mode, at SS and FF, and fails if any port's setup or hold
+slack differs by more than 1 ps (release 1.3, at 800 MHz alone: 0.00 ps at
+all 568 port checks of each corner). It fails as well where a timing ran
+at another core period than its grade's, and it times each model in place
+of the block under the same files and fails on the port targets under Port
+timing. Its port table gives every port group in every timing, the clock
+arrivals that the budgets count from, and the descriptor budget of each
+grade. A spoiled copy of a file must make it fail, for the hand-off check
+and the core period at each grade and for the hold and setup targets
+(``make test_views_readback``).
 
-The timing models are written one corner to a session, from the functional
-constraints without their driving-cell lines, so that no driver delay is
-counted into the arcs. They hold setup and hold at the inputs, clock to
+The timing models are written one corner to a session, with that corner's
+cell libraries alone, since with both corners loaded the fast model would
+take the slow corner's clock-to-output times and hide hold misses at the
+top. They come from
+the 900 MHz functional constraints without their driving-cell lines, so
+that no driver delay is counted into the arcs. They hold setup and hold at the inputs, clock to
 output at the outputs (early and late), the clock tree paths, the minimum
 period and pulse width of each clock, and every pin's capacitance. Three
 points differ from the block's functional constraints:

@@ -10,6 +10,7 @@ if {$corner eq "slow"} {
 foreach lib $libraries {
   read_liberty $lib
 }
+puts "corner $corner: [join [lsort [lmap lib [get_libs *] {get_name $lib}]] {, }]"
 read_db $::env(VIEWS_DATABASE)
 read_spef $::env(VIEWS_SPEF)
 
@@ -21,6 +22,9 @@ set_propagated_clock [all_clocks]
 
 set report [open $::env(VIEWS_REPORT) w]
 puts $report "corner $corner"
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+  puts $report [format "period %s %.3f" $clock [get_property [get_clocks $clock] period]]
+}
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   if {[info commands at_mean_arrival] eq ""} {
     break

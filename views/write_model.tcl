@@ -11,6 +11,7 @@ if {$corner eq "slow"} {
 foreach lib $libraries {
   read_liberty $lib
 }
+puts "corner $corner: [join [lsort [lmap lib [get_libs *] {get_name $lib}]] {, }]"
 read_db $::env(VIEWS_DATABASE)
 read_spef $::env(VIEWS_SPEF)
 
