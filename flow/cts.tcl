@@ -19,6 +19,10 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# the spare flops join the tree below, so their flag goes until it stands
+set spare_cells [get_cells ${spare_prefix}*]
+unset_dont_touch $spare_cells
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} {
@@ -730,6 +734,7 @@ foreach net $trunk_nets {
 }
 set_dont_touch $trunk_nets
 set_dont_touch $clock_cells
+set_dont_touch $spare_cells
 puts "trunk: [llength $trunk_nets] trunk nets, [llength $clock_cells] clock cells"
 
 # budgets from the built tree
@@ -748,11 +753,23 @@ puts [exec cat $reports/cts_latency.txt]
 report_worst_slack -max
 report_worst_slack -min
 
+# setup misses before repair, one line an endpoint with its startpoint
+set misses [open $reports/cts_before_repair.txt w]
+foreach path [find_timing_paths -path_delay max -group_path_count $report_miss_count -endpoint_path_count 1 \
+    -slack_max 0 -sort_by_slack] {
+  puts $misses [format "%.1f %s %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $misses
+
 # timing repair, with the gates' enables first, since the gates moved
 set_max_transition $early_slew_limit [current_design]
 repair_design
 set_max_transition $data_slew_limit [current_design]
-repair_timing -setup
+repair_timing -setup -sequence size,swap,vt_swap
+if {[worst_slack -max] < 0} {
+  repair_timing -setup
+}
 widen_port_hold {""}
 hold_repair $hold_margin
 restore_port_hold {""}

@@ -74,6 +74,10 @@ puts "place: scan enable tree of [llength $enable_buffers] buffers"
 build_fanout_trees $fanout_tree_min_loads $fanout_tree_leaf_cell $fanout_tree_leaf_size \
   $fanout_tree_branch_cell $fanout_tree_branch_size
 
+# the spares are wired now and keep their masters from here on: repair at
+# 1.111 ns resized a spare flop, which then overlapped its fixed neighbour
+set_dont_touch [get_cells ${spare_prefix}*]
+
 # design rules: larger drivers first, buffers for the rest
 estimate_parasitics -placement
 size_drivers $data_slew_limit $driver_sizing_margin

@@ -105,6 +105,8 @@ set place_density 0.50
 # the repair after placement buffers on the final wires
 set place_keep_resize 0
 set report_path_count 20
+# endpoints listed with their startpoints before the repair after the tree
+set report_miss_count 5000
 # sites of padding at legalization for cells in the band above the
 # back-to-back columns, within this reach of the pair in um
 set band_padding 2
