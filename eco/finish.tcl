@@ -8,18 +8,18 @@ foreach lib $liberty_files {
 foreach lib $fast_liberty_files {
   read_liberty -corner fast $lib
 }
-read_db $eco_dir/1_connect.odb
+read_db $change_dir/1_connect.odb
 
 # the touched nets take their wires from the spliced DEF, encoded into the
 # connected base, so that the database keeps the base's order of pins and
 # the views written from it compare with the released ones line by line
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set handle [open $eco_dir/final.def]
+set handle [open $change_dir/final.def]
 set text [read $handle]
 close $handle
 set nets_start [string first "\nNETS " $text]
-set handle [open $eco_dir/touched_nets.txt]
+set handle [open $change_dir/touched_nets.txt]
 set names [split [string trim [read $handle]] "\n"]
 close $handle
 
@@ -66,7 +66,7 @@ proc encode_wire {net statement} {
     } else {
       set via [$::tech findVia $token]
       if {$via eq "NULL"} {
-        error "eco: unread word $token in the wire of [$net getName]"
+        error "change: unread word $token in the wire of [$net getName]"
       }
       $encoder addTechVia $via
       incr index
@@ -82,40 +82,41 @@ foreach name $names {
   }
   set at [string first "\n    - $name (" $text $nets_start]
   if {$at < 0} {
-    error "eco: $name is not in the spliced DEF"
+    error "change: $name is not in the spliced DEF"
   }
   encode_wire $net [string range $text $at [expr {[string first ";" $text $at] - 1}]]
 }
 
 # the database must give the spliced DEF back byte for byte
-write_def $eco_dir/check.def
-if {[catch {exec cmp -s $eco_dir/check.def $eco_dir/final.def}]} {
-  error "eco: the database does not give the spliced DEF back"
+write_def $change_dir/check.def
+if {[catch {exec cmp -s $change_dir/check.def $change_dir/final.def}]} {
+  error "change: the database does not give the spliced DEF back"
 }
-file delete $eco_dir/check.def
+file delete $change_dir/check.def
 
-write_db $eco_dir/10_final.odb
-write_verilog -remove_cells [concat $fill_cells $tap_master] $eco_dir/final.v
+write_db $change_dir/10_final.odb
+write_verilog -remove_cells [concat $fill_cells $tap_master] $change_dir/final.v
 
-set reports $eco_dir/reports
+set reports $change_dir/reports
 file mkdir $reports
 drt::check_drc -output_file $reports/final_drc.rpt
 set antennas [check_antennas -report_file $reports/antenna.rpt]
-puts "eco: antenna violations: $antennas"
+puts "change: antenna violations: $antennas"
 set wiring [check_wiring -verbose]
-puts "eco: wiring faults: $wiring"
+puts "change: wiring faults: $wiring"
+set layout_faults [expr {($antennas > 0) + ($wiring > 0) + ([file size $reports/final_drc.rpt] > 0)}]
 
 # both modes on the extracted wires, as the flow's finish times them
 source [file join [file dirname [info script]] .. flow modes.tcl]
 extract_parasitics -ext_model_file $rc_rules
-write_spef $eco_dir/final.spef
+write_spef $change_dir/final.spef
 foreach scene {slow fast shift_slow shift_fast} {
-  read_spef -corner $scene $eco_dir/final.spef
+  read_spef -corner $scene $change_dir/final.spef
 }
 
 # every path through a net that the change drew, at each scene
 set block [ord::get_db_block]
-set names [split [string trim [read [open $eco_dir/touched_nets.txt]]] "\n"]
+set names [split [string trim [read [open $change_dir/touched_nets.txt]]] "\n"]
 set ports [concat [get_ports -quiet *]]
 set failed 0
 set table [open $reports/new_paths.txt w]
@@ -153,11 +154,11 @@ foreach name $names {
       set end [get_full_name [get_property $path endpoint]]
       set at_port [expr {[llength [get_ports -quiet $start]] || [llength [get_ports -quiet $end]]}]
       if {$check eq "setup"} {
-        set limit $eco_setup_margin
+        set limit $change_setup_margin
       } elseif {$at_port} {
-        set limit $eco_port_hold_margin
+        set limit $change_port_hold_margin
       } else {
-        set limit $eco_hold_margin
+        set limit $change_hold_margin
       }
       set mark ""
       if {$slack < $limit} {
@@ -203,6 +204,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports
 puts [exec cat $reports/final_summary.txt]
 
 if {$failed} {
-  puts "eco: $failed new or rerouted paths miss their margin"
+  puts "change: $failed new or rerouted paths miss their margin"
+}
+if {$layout_faults} {
+  puts "change: design rule, antenna or wiring faults in the changed layout"
+}
+if {$failed || $layout_faults} {
   exit 1
 }

@@ -1,18 +1,18 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 
-# a scratch copy of the changed layout, read from its DEF: every net but the
-# touched ones becomes a special net whose wire is a fixed obstruction, so
-# the router can neither move nor reroute it
+# a scratch copy of the connected layout, read from its DEF: every net but
+# the touched ones becomes a special net whose wire is a fixed obstruction,
+# so the router can neither move nor reroute it
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_def $eco_dir/1_connect.def
+read_def $change_dir/1_connect.def
 
 set block [ord::get_db_block]
 set touched {}
-set list [open $eco_dir/touched_nets.txt]
+set list [open $change_dir/touched_nets.txt]
 foreach name [split [string trim [read $list]] "\n"] {
   dict set touched $name 1
 }
@@ -49,13 +49,16 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-puts "eco: $held nets held as special wire, $boxes shapes"
+puts "change: $held nets held as special wire, $boxes shapes"
 
 # the touched nets on the change's layers
-set_routing_layers -signal $eco_layers
+set_routing_layers -signal $change_layers
 global_route -verbose
-detailed_route -bottom_routing_layer $eco_bottom_layer -top_routing_layer $eco_top_layer \
+detailed_route -bottom_routing_layer $change_bottom_layer -top_routing_layer $change_top_layer \
   -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -no_timing \
-  -output_drc $eco_dir/reports/scratch_drc.rpt -verbose 1
+  -output_drc $change_dir/reports/scratch_drc.rpt -verbose 1
+if {[file size $change_dir/reports/scratch_drc.rpt] > 0} {
+  error "change: the scratch route leaves design rule violations (reports/scratch_drc.rpt)"
+}
 
-write_def $eco_dir/2_scratch.def
+write_def $change_dir/2_scratch.def

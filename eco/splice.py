@@ -1,14 +1,20 @@
 #!/usr/bin/env python3
-"""Puts the routed nets of the scratch copy into the changed DEF, every other line as it was."""
+"""Puts the routed nets of the scratch copy into the connected DEF, every other line as it was."""
 
 import argparse
 import re
 import sys
 
-# what the change may draw: wires on M2 to M5, and vias V1 to V4 (a via
-# statement names its lower metal)
-WIRE_LAYERS = {"M2", "M3", "M4", "M5"}
-VIAS = {"VIA12", "VIA23", "VIA34", "VIA45"}
+
+def drawable(span):
+    """Wire layers of a range such as M2-M5, and the vias from the metal below it up to its top."""
+    match = re.fullmatch(r"M(\d+)-M(\d+)", span)
+    if not match:
+        sys.exit(f"FAIL layers: {span!r} is no range of metals such as M2-M5")
+    bottom, top = int(match.group(1)), int(match.group(2))
+    wires = {f"M{level}" for level in range(bottom, top + 1)}
+    vias = {f"VIA{level}{level + 1}" for level in range(bottom - 1, top)}
+    return wires, vias, f"M{bottom} to M{top}", f"VIA{bottom - 1}{bottom} to VIA{top - 1}{top}"
 
 
 def net_statements(text):
@@ -58,10 +64,12 @@ def main():
     parser.add_argument("--changed", required=True, help="DEF with the new connections")
     parser.add_argument("--routed", required=True, help="DEF of the scratch copy")
     parser.add_argument("--nets", required=True, help="list of the touched nets")
-    parser.add_argument("--base", required=True, help="DEF of the frozen layout")
+    parser.add_argument("--base", required=True, help="DEF of the released layout")
+    parser.add_argument("--layers", required=True, help="metals that the change may draw on, as M2-M5")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
+    wire_layers, vias, span, via_span = drawable(args.layers)
 
     changed = open(args.changed).read()
     routed = open(args.routed).read()
@@ -96,21 +104,21 @@ def main():
             layer = words[0]
             via = re.search(r"\) (\S+)$", part)
             if via and not part.endswith(")"):
-                if via.group(1) not in VIAS:
-                    faults.append(f"{name}: via {via.group(1)} outside V1 to V4")
+                if via.group(1) not in vias:
+                    faults.append(f"{name}: via {via.group(1)} outside {via_span}")
                 drawn.add(via.group(1))
-            elif layer not in WIRE_LAYERS:
-                faults.append(f"{name}: {layer} drawn outside M2 to M5: {part}")
+            elif layer not in wire_layers:
+                faults.append(f"{name}: {layer} drawn outside {span}: {part}")
             else:
                 drawn.add(layer)
         for part in removed:
             layer = part.split()[0]
             via = re.search(r"\) (\S+)$", part)
             if via and not part.endswith(")"):
-                if via.group(1) not in VIAS:
-                    faults.append(f"{name}: via {via.group(1)} removed outside V1 to V4")
-            elif layer not in WIRE_LAYERS:
-                faults.append(f"{name}: {layer} removed outside M2 to M5: {part}")
+                if via.group(1) not in vias:
+                    faults.append(f"{name}: via {via.group(1)} removed outside {via_span}")
+            elif layer not in wire_layers:
+                faults.append(f"{name}: {layer} removed outside {span}: {part}")
         start, end = spans[name]
         pieces.append(changed[cursor:start])
         indent = re.match(r"\s*", changed_nets[name]).group(0)

@@ -28,7 +28,7 @@ def base_layers(layout):
 
 
 def cell_tree_digest(layout, top, with_vias=True):
-    """Cells, their places and their base-layer shapes, as release 1.3 recorded them.
+    """Cells, their places and their base-layer shapes.
 
     Every via is a cell instance of the GDS (named VIA_ by the DEF reader),
     so any change of the routing changes this digest too, unless the vias
@@ -93,6 +93,19 @@ def read_expected(path):
     return expected
 
 
+def write_digests(path, note, found):
+    lines = [f"# {note}" if note else "# digests of the released layout",
+             "# the DEF, and the cells with the base layers of the GDS, each via included",
+             f"def {found['def']}",
+             f"gds_base {found['gds_base']}",
+             "# the same without the via cells, which every change of the routing moves,",
+             "# and the merged masks of the base layers, vias included",
+             f"gds_cells {found['gds_cells']}",
+             f"gds_masks {found['gds_masks']}"]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file")
@@ -102,7 +115,11 @@ def main():
     parser.add_argument("--expect", help="file of digests that the layout must match")
     parser.add_argument("--items", default="def,gds_base,gds_cells,gds_masks",
                         help="which digests of the file to compare")
+    parser.add_argument("--write", help="file of digests to write, with the DEF and the masks")
+    parser.add_argument("--note", default="", help="first comment line of the written file")
     args = parser.parse_args()
+    if args.write and (args.expect or not args.def_file):
+        sys.exit("FAIL digests: --write takes --def and no --expect")
 
     items = args.items.split(",")
     layout = db.Layout()
@@ -119,12 +136,15 @@ def main():
     print(f"gds base layers sha256 {found['gds_base']} {args.gds}")
     found["gds_cells"] = cell_tree_digest(layout, top, with_vias=False)
     print(f"gds cells without vias sha256 {found['gds_cells']} {args.gds}")
-    if args.masks or (args.expect and "gds_masks" in items):
+    if args.masks or args.write or (args.expect and "gds_masks" in items):
         found["gds_masks"] = mask_digest(layout, top)
         print(f"gds base masks sha256 {found['gds_masks']} {args.gds}")
     names = [f"{layout.get_info(i).layer}/{layout.get_info(i).datatype}" for i in base_layers(layout)]
     print(f"base layers {' '.join(names)}")
 
+    if args.write:
+        write_digests(args.write, args.note, found)
+        print(f"wrote {args.write}")
     if not args.expect:
         return 0
     expected = read_expected(args.expect)

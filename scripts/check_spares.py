@@ -195,6 +195,7 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--report", help="group table of the spares stage")
     parser.add_argument("--changes", help="change list of a metal-only change")
+    parser.add_argument("--table", help="table of the unused cells by kind and their reach")
     args = parser.parse_args()
 
     settings = read_settings(args.settings, args.platform)
@@ -472,9 +473,11 @@ def main():
              for label, pattern, _, drive in CONTENTS]
     kinds += [(f"flop_{clock}", f"scan flop on {clock}", [m for m in left if flop_clock.get(m) == clock])
               for clock in CLOCK_PORTS]
+    rows = []
     for key, label, members in kinds:
         if not members:
             report(False, f"reach/{key}", f"no unused {label} left")
+            rows.append((label, 0, None, None, None))
             continue
         points = []
         for member in members:
@@ -483,7 +486,22 @@ def main():
         distance, (x, y), nearest = reach(sites, points)
         report(True, f"reach/{key}", f"{label}, {len(points)} left, farthest site {distance:.2f} um away "
                f"(at {x:.3f} {y:.3f} um, nearest {nearest})")
+        rows.append((label, len(points), distance, (x, y), nearest))
+    if args.table:
+        write_table(args.table, args.def_file, args.changes, rows)
     return finish()
+
+
+def write_table(path, def_file, changes, rows):
+    with open(path, "w") as table:
+        table.write(f"# unused spare cells by kind in {def_file}"
+                    + (f" after the change list {changes}" if changes else "") + "\n")
+        table.write(f"{'kind':30s} {'left':>5s} {'farthest_um':>11s} {'site_x_um':>9s} {'site_y_um':>9s}  nearest\n")
+        for label, left, distance, site, nearest in rows:
+            if distance is None:
+                table.write(f"{label:30s} {left:5d} {'-':>11s} {'-':>9s} {'-':>9s}  -\n")
+            else:
+                table.write(f"{label:30s} {left:5d} {distance:11.2f} {site[0]:9.3f} {site[1]:9.3f}  {nearest}\n")
 
 
 def finish():
