@@ -26,6 +26,7 @@ module hmu
 
   // core reset and readiness
   logic core_rst;
+  logic [RESET_COPIES-1:0] core_rst_copy;
   logic table_init_done;
   logic link_init_done;
   logic init_done;
@@ -69,7 +70,7 @@ module hmu
   // relink requests
   logic [1:0] relink_push;
   relink_t [1:0] relink_request;
-  logic [1:0] relink_room;
+  logic [RELINK_COUNT_W-1:0] relink_held;
 
   // selector reads and marks
   logic select_valid;
@@ -151,6 +152,7 @@ module hmu
     .rec_ready        (rec_ready),
     .rec_data         (rec_data),
     .core_rst         (core_rst),
+    .core_rst_copy    (core_rst_copy),
     .init_done        (init_done),
     .slot_valid       (slot_valid),
     .slot_ready       (slot_ready),
@@ -165,7 +167,8 @@ module hmu
 
   hmu_table u_table (
     .clk                   (clk_core),
-    .rst                   (core_rst),
+    .rst                   (core_rst_copy[RESET_TABLE]),
+    .bank_rst              (core_rst_copy[RESET_BANK +: BANKS]),
     .scan_en               (scan_en),
     .init_done             (table_init_done),
     .slot_valid            (slot_valid),
@@ -195,7 +198,7 @@ module hmu
     .debug_rsp_entry       (debug_table_rsp),
     .relink_push           (relink_push),
     .relink_request        (relink_request),
-    .relink_room           (relink_room),
+    .relink_held           (relink_held),
     .stat_access           (stat_access),
     .stat_write            (stat_write),
     .stat_miss             (stat_miss),
@@ -210,7 +213,7 @@ module hmu
 
   hmu_link u_link (
     .clk               (clk_core),
-    .rst               (core_rst),
+    .rst               (core_rst_copy[RESET_LINK]),
     .scan_en           (scan_en),
     .init_done         (link_init_done),
     .idle              (link_idle),
@@ -219,7 +222,7 @@ module hmu
     .epoch_drain       (epoch_drain),
     .relink_push       (relink_push),
     .relink_request    (relink_request),
-    .relink_room       (relink_room),
+    .relink_held       (relink_held),
     .walk_valid        (walk_link_valid),
     .walk_ready        (walk_link_ready),
     .walk_index        (walk_link_index),
@@ -242,7 +245,7 @@ module hmu
 
   hmu_epoch u_epoch (
     .clk            (clk_core),
-    .rst            (core_rst),
+    .rst            (core_rst_copy[RESET_CONTROL]),
     .init_done      (init_done),
     .hold           (ctrl_hold),
     .epoch_number   (epoch_number),
@@ -262,7 +265,7 @@ module hmu
     .CANDIDATES (CANDIDATES)
   ) u_select (
     .clk              (clk_core),
-    .rst              (core_rst),
+    .rst              (core_rst_copy[RESET_SELECT]),
     .scan_en          (scan_en),
     .enable           (ctrl_select),
     .epoch_boundary   (epoch_boundary),
@@ -294,7 +297,7 @@ module hmu
 
   hmu_egress u_egress (
     .clk            (clk_core),
-    .rst            (core_rst),
+    .rst            (core_rst_copy[RESET_CONTROL]),
     .rsp_valid      (rsp_valid),
     .rsp_ready      (rsp_ready),
     .rsp_desc       (rsp_desc),
@@ -313,7 +316,7 @@ module hmu
 
   hmu_regs u_regs (
     .clk                   (clk_core),
-    .rst                   (core_rst),
+    .rst                   (core_rst_copy[RESET_CONTROL]),
     .scan_en               (scan_en),
     .init_done             (init_done),
     .reg_valid             (reg_valid),

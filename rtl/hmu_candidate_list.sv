@@ -86,21 +86,39 @@ module hmu_candidate_list
   end
 
   // duplicate check over held entries and the output register
-  always_comb begin
-    duplicate = out_valid && out_index == check_index;
-    for (int entry = 0; entry < CANDIDATES; entry++) begin
-      if (held[entry] && entry_index[entry] == check_index) begin
-        duplicate = 1'b1;
+  // the entry compares are registered a cycle ahead. this is exact because
+  // the walk evaluates only after a step cycle, in which neither its index
+  // nor the entries change, and entries that left meanwhile fall out with
+  // the current held bits
+  logic [CANDIDATES-1:0] index_match;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      index_match <= '0;
+    end else begin
+      for (int entry = 0; entry < CANDIDATES; entry++) begin
+        index_match[entry] <= entry_index[entry] == check_index;
       end
     end
   end
 
+  assign duplicate = (out_valid && out_index == check_index) || ((index_match & held) != '0);
+
   assign full = held_count == COUNT_BITS'(CANDIDATES);
   assign almost_full = held_count == COUNT_BITS'(CANDIDATES - 1);
-  assign mark_pending = mark_count != '0;
   assign mark_index = entry_index[mark_ptr];
   assign mark_tag = entry_tag[mark_ptr];
   assign load = (visible_count != '0) && (!out_valid || desc_ready);
+
+  // take comes late from the walk's evaluation, so it only picks between
+  // counts formed without it
+  logic [COUNT_BITS-1:0] held_kept;
+  logic [COUNT_BITS-1:0] held_taken;
+  logic [COUNT_BITS-1:0] marks_kept;
+
+  assign held_kept = held_count - COUNT_BITS'(load);
+  assign held_taken = held_kept + 1'b1;
+  assign marks_kept = mark_count - COUNT_BITS'(mark_sent);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -111,6 +129,7 @@ module hmu_candidate_list
       held_count <= '0;
       visible_count <= '0;
       mark_count <= '0;
+      mark_pending <= 1'b0;
     end else begin
       if (take) begin
         held[write_ptr] <= 1'b1;
@@ -120,11 +139,12 @@ module hmu_candidate_list
         held[read_ptr] <= 1'b0;
         read_ptr <= advance(read_ptr);
       end
-      held_count <= held_count + COUNT_BITS'(take) - COUNT_BITS'(load);
+      held_count <= take ? held_taken : held_kept;
 
-      // entries taken before the boundary become visible
+      // entries taken before the boundary become visible. a walk never
+      // takes in the boundary cycle, which lies outside its window
       if (publish) begin
-        visible_count <= held_count + COUNT_BITS'(take) - COUNT_BITS'(load);
+        visible_count <= held_kept;
       end else begin
         visible_count <= visible_count - COUNT_BITS'(load);
       end
@@ -132,7 +152,10 @@ module hmu_candidate_list
       if (mark_sent) begin
         mark_ptr <= advance(mark_ptr);
       end
-      mark_count <= mark_count + COUNT_BITS'(take) - COUNT_BITS'(mark_sent);
+      mark_count <= take ? marks_kept + 1'b1 : marks_kept;
+
+      // kept as a flop of its own, off the selector's request path
+      mark_pending <= take || (marks_kept != '0);
     end
   end
 
@@ -168,6 +191,20 @@ module hmu_candidate_list
     end
   end
 
+  pending_count: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) mark_pending == (mark_count != '0));
+  no_take_at_boundary: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) !(take && publish));
   no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) take |-> !full);
+
+  logic exact_duplicate;
+
+  always_comb begin
+    exact_duplicate = out_valid && out_index == check_index;
+    for (int entry = 0; entry < CANDIDATES; entry++) begin
+      exact_duplicate = exact_duplicate || (held[entry] && entry_index[entry] == check_index);
+    end
+  end
+
+  duplicate_exact: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0)
+    !$past(take) && $stable(check_index) |-> duplicate == exact_duplicate);
 
 endmodule

@@ -14,6 +14,7 @@ module hmu_ingress
 
   // core reset and readiness
   output logic core_rst,
+  output logic [RESET_COPIES-1:0] core_rst_copy,
   input  logic init_done,
 
   // access slots
@@ -131,6 +132,13 @@ module hmu_ingress
     core_rst <= core_request && (core_rst || (hold_ack_seen && core_hold));
   end
 
+  // copies of the core logic reset, each placed by the units that it
+  // drives, so that no one register drives all 12,000 flops; each takes the
+  // same next state as core_rst and so equals it from the first edge on
+  always_ff @(posedge clk_core) begin
+    core_rst_copy <= {RESET_COPIES{core_request && (core_rst || (hold_ack_seen && core_hold))}};
+  end
+
   assign read_flush = core_rst || fabric_reset_seen;
 
   // record FIFO
@@ -218,5 +226,7 @@ module hmu_ingress
   // the pointer may jump back to zero only while the core side is held in
   // reset; a jump at any other time replays old beats
   clear_in_core_reset : assert property (@(posedge clk_fabric) write_clear |-> core_reset_seen);
+
+  copies_equal : assert property (@(posedge clk_core) !$isunknown(core_rst) |-> core_rst_copy == {RESET_COPIES{core_rst}});
 
 endmodule

@@ -17,7 +17,7 @@ module hmu_link
 
   input  logic [1:0] relink_push,
   input  relink_t [1:0] relink_request,
-  output logic [1:0] relink_room,
+  output logic [RELINK_COUNT_W-1:0] relink_held,
 
   input  logic walk_valid,
   output logic walk_ready,
@@ -100,13 +100,13 @@ module hmu_link
   relink_t fifo_request;
 
   hmu_relink_fifo #(
-    .DEPTH (16)
+    .DEPTH (RELINK_DEPTH)
   ) u_fifo (
     .clk          (clk),
     .rst          (rst),
     .push         (relink_push),
     .push_request (relink_request),
-    .room         (relink_room),
+    .held         (relink_held),
     .pop          (fifo_pop),
     .pop_valid    (fifo_valid),
     .pop_request  (fifo_request),
@@ -193,7 +193,11 @@ module hmu_link
   assign begin_splice = (seq_state == SEQ_IDLE) && boundary_pending;
   assign fifo_pop = begin_relink;
 
-  assign noop = (request_kind == RELINK_MOVE) && (request_from == request_to);
+  // a move within one queue does nothing; it is decided as the request is
+  // taken, so that the queue numbers stay off the first reads' address path
+  logic noop_next;
+
+  assign noop_next = (next_request.kind == RELINK_MOVE) && (next_request.from_queue == next_request.to_queue);
   assign start_tail = queue_tail[request_to];
   assign start_t_on = !noop && (request_kind != RELINK_UNLINK) && start_tail.valid;
   assign splice_tail = queue_tail[0];
@@ -338,6 +342,7 @@ module hmu_link
       seq_state <= SEQ_IDLE;
       splicing <= 1'b0;
       request_kind <= '0;
+      noop <= 1'b0;
       request_from <= '0;
       request_to <= '0;
       find_neighbours <= 1'b0;
@@ -395,6 +400,7 @@ module hmu_link
       if (begin_relink || begin_splice) begin
         splicing <= begin_splice;
         request_kind <= next_request.kind;
+        noop <= begin_relink && noop_next;
         request_from <= next_request.from_queue;
         request_to <= next_request.to_queue;
         role_e <= entry_ptr(next_request.index);
@@ -639,5 +645,8 @@ module hmu_link
 
   append_only_unlinked: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0)
     (commit_relink && request_kind == RELINK_APPEND) |-> !e_was_linked);
+
+  noop_registered: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (seq_state != SEQ_IDLE) && !splicing |-> noop == ((request_kind == RELINK_MOVE) && (request_from == request_to)));
 
 endmodule

@@ -101,6 +101,15 @@ package hmu_pkg;
   } link_t;
 
   // relink request kinds
+  // copies of the core logic reset, one for each group of units
+  localparam int RESET_COPIES = 8;
+  localparam int RESET_TABLE = 0;
+  localparam int RESET_BANK = 1;
+  localparam int RESET_LINK = 5;
+  localparam int RESET_SELECT = 6;
+  localparam int RESET_CONTROL = 7;
+  localparam int RELINK_DEPTH = 16;
+  localparam int RELINK_COUNT_W = $clog2(RELINK_DEPTH) + 1;
   localparam logic [1:0] RELINK_MOVE = 2'd0;
   localparam logic [1:0] RELINK_APPEND = 2'd1;
   localparam logic [1:0] RELINK_UNLINK = 2'd2;

@@ -7,7 +7,7 @@ module hmu_relink_fifo
   input  logic rst,
   input  logic [1:0] push,
   input  relink_t [1:0] push_request,
-  output logic [1:0] room,
+  output logic [PTR_BITS:0] held,
   input  logic pop,
   output logic pop_valid,
   output relink_t pop_request,
@@ -25,26 +25,16 @@ module hmu_relink_fifo
   logic [1:0] staged_push;
   relink_t [1:0] staged_request;
   logic [1:0] staged_count;
-  logic [PTR_BITS:0] occupied;
 
   // pushes come from registers in the table unit, a cycle after the table
   // update that made them, and were counted against the room then
   assign staged_push = push;
   assign staged_request = push_request;
 
-  // room from registered state only
+  // the table unit forms the room from the written entries and its own
+  // count of the staged pushes
   assign staged_count = {1'b0, staged_push[0]} + {1'b0, staged_push[1]};
-  assign occupied = count + (PTR_BITS + 1)'(staged_count);
-
-  always_comb begin
-    if (occupied <= (PTR_BITS + 1)'(DEPTH - 2)) begin
-      room = 2'd2;
-    end else if (occupied == (PTR_BITS + 1)'(DEPTH - 1)) begin
-      room = 2'd1;
-    end else begin
-      room = 2'd0;
-    end
-  end
+  assign held = count;
 
   assign pop_valid = count != '0;
   assign empty = (count == '0) && (staged_push == '0);

@@ -129,14 +129,18 @@ module hmu_select
 
   // start both walks together
   logic walks_off;
+  logic marks_done;
   logic marking;
   logic [1:0] mark_gap;
   logic begin_walks;
   ptr_t [WALKS-1:0] start_ptr;
+  logic request_valid;
+  logic request_mark;
 
   assign walks_off = (phase[0] == WALK_OFF) && (phase[1] == WALK_OFF);
-  assign marking = walks_off && (mark_pending != '0) && (mark_gap == '0);
-  assign begin_walks = walk_start && enable && walks_off && (mark_pending == '0);
+  assign marks_done = (mark_pending == '0) && !(request_valid && request_mark);
+  assign marking = walks_off && (mark_pending != '0) && (mark_gap == '0) && !request_valid;
+  assign begin_walks = walk_start && enable && walks_off && marks_done;
   assign start_ptr[0] = queue_head[QUEUES-1];
   assign start_ptr[1] = queue_tail[0];
 
@@ -161,34 +165,66 @@ module hmu_select
   assign link_valid = link_want != '0;
   assign link_index = current[link_walk];
 
-  always_comb begin
-    if (marking) begin
-      table_valid = 1'b1;
-      table_mark = 1'b1;
-      table_index = mark_index[mark_list];
-      table_tag = mark_tag[mark_list];
-    end else begin
-      table_valid = table_want != '0;
-      table_mark = 1'b0;
-      table_index = current[table_walk];
-      table_tag = '0;
+  // table request register
+  // the banks arbitrate on flops alone. the register loads only when empty,
+  // and a load with the walks off is a mark, so walks_off picks the index,
+  // ahead of marking. a walk read carries a stale tag, which the banks use
+  // only for records and marks
+  logic request_walk;
+  logic [INDEX_W-1:0] request_index;
+  logic [TAG_W-1:0] request_tag;
+  logic request_load;
+  logic request_done;
+  logic mark_accept;
+
+  assign request_load = !request_valid && (marking || (table_want != '0));
+  assign request_done = (table_valid && table_ready) || (request_valid && !table_valid);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_valid <= 1'b0;
+      request_mark <= 1'b0;
+      request_walk <= 1'b0;
+      request_index <= '0;
+      request_tag <= '0;
+    end else if (request_load) begin
+      request_valid <= 1'b1;
+      request_mark <= marking;
+      request_walk <= table_walk;
+      request_index <= walks_off ? mark_index[mark_list] : current[table_walk];
+      request_tag <= mark_tag[mark_list];
+    end else if (request_done) begin
+      request_valid <= 1'b0;
     end
   end
 
+  // a walk read still waiting when the window closes is dropped, as an
+  // unsent read was before. only the boundary cycle, the first one without
+  // the window, can find a walk read here, and it stands in for walk_window
+  // because it comes straight from a flop
+  assign table_valid = request_valid && (request_mark || !epoch_boundary);
+  assign table_mark = request_mark;
+  assign table_index = request_index;
+  assign table_tag = request_tag;
+
   always_comb begin
     mark_sent = '0;
-    if (marking && table_ready) begin
+    if (marking) begin
       mark_sent[mark_list] = 1'b1;
     end
   end
 
   // marks leave one every four cycles, near the relink unit's own rate, so
-  // that their unlinks are seldom dropped at a full relink FIFO
+  // that their unlinks are seldom dropped at a full relink FIFO. the gap
+  // counts from acceptance, and the next mark spends a cycle in the request
+  // register, so it starts at 2
+  assign mark_accept = table_valid && table_ready && request_mark;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       mark_gap <= '0;
-    end else if (mark_sent != '0) begin
-      mark_gap <= 2'd3;
+    end else if (mark_accept) begin
+      mark_gap <= 2'd2;
     end else if (mark_gap != '0) begin
       mark_gap <= mark_gap - 1'b1;
     end
@@ -203,7 +239,23 @@ module hmu_select
   logic table_accept;
 
   assign link_accept = link_valid && link_ready;
-  assign table_accept = table_valid && table_ready && !marking;
+  assign table_accept = table_valid && table_ready && !request_mark;
+
+  // the ready inputs come late from the banks and the link unit, so both
+  // outcomes are formed before acceptance picks one
+  function automatic logic [1:0] order_taken(input logic [1:0] order, input logic [1:0] count,
+                                             input logic response, input logic walk);
+    order_taken = order;
+    if (response) begin
+      order_taken = (count == 2'd2) ? {walk, order[1]} : {1'b0, walk};
+    end else begin
+      order_taken[count[0]] = walk;
+    end
+  endfunction
+
+  function automatic logic [1:0] order_kept(input logic [1:0] order, input logic response);
+    order_kept = response ? {1'b0, order[1]} : order;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -212,23 +264,15 @@ module hmu_select
       table_order <= '0;
       table_order_count <= '0;
     end else begin
-      if (link_rsp_valid && link_accept) begin
-        link_order <= (link_order_count == 2'd2) ? {link_walk, link_order[1]} : {1'b0, link_walk};
-      end else if (link_rsp_valid) begin
-        link_order <= {1'b0, link_order[1]};
-      end else if (link_accept) begin
-        link_order[link_order_count[0]] <= link_walk;
-      end
-      link_order_count <= link_order_count + 2'(link_accept) - 2'(link_rsp_valid);
+      link_order <= link_accept ? order_taken(link_order, link_order_count, link_rsp_valid, link_walk)
+                                : order_kept(link_order, link_rsp_valid);
+      link_order_count <= link_accept ? link_order_count + 2'd1 - 2'(link_rsp_valid)
+                                      : link_order_count - 2'(link_rsp_valid);
 
-      if (table_rsp_valid && table_accept) begin
-        table_order <= (table_order_count == 2'd2) ? {table_walk, table_order[1]} : {1'b0, table_walk};
-      end else if (table_rsp_valid) begin
-        table_order <= {1'b0, table_order[1]};
-      end else if (table_accept) begin
-        table_order[table_order_count[0]] <= table_walk;
-      end
-      table_order_count <= table_order_count + 2'(table_accept) - 2'(table_rsp_valid);
+      table_order <= table_accept ? order_taken(table_order, table_order_count, table_rsp_valid, request_walk)
+                                  : order_kept(table_order, table_rsp_valid);
+      table_order_count <= table_accept ? table_order_count + 2'd1 - 2'(table_rsp_valid)
+                                        : table_order_count - 2'(table_rsp_valid);
     end
   end
 
@@ -279,7 +323,7 @@ module hmu_select
         link_sent[link_walk] <= 1'b1;
       end
       if (table_accept) begin
-        table_sent[table_walk] <= 1'b1;
+        table_sent[request_walk] <= 1'b1;
       end
       if (link_rsp_valid) begin
         link_got[link_order[0]] <= 1'b1;
@@ -331,11 +375,22 @@ module hmu_select
     end
   end
 
-  assign idle = walks_off && (mark_pending == '0) && (link_order_count == '0) && (table_order_count == '0);
+  assign idle = walks_off && marks_done && (link_order_count == '0) && (table_order_count == '0);
 
   // checks
   link_order_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) link_order_count <= 2'd2);
   table_order_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) table_order_count <= 2'd2);
   no_orphan_response: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) table_rsp_valid |-> table_order_count != '0);
+  boundary_ends_window: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0)
+    request_valid && !request_mark |-> walk_window != epoch_boundary);
+  mark_held: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0)
+    table_valid && table_mark && !table_ready |=> table_valid && table_mark && $stable(table_index) && $stable(table_tag));
+
+  // the lists' duplicate check is exact only one step or more after a take
+  // or a new index, which holds while the walk needs a step before evaluation
+  for (genvar walk = 0; walk < WALKS; walk++) begin : g_check
+    eval_after_step: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0)
+      phase[walk] == WALK_EVAL |-> $past(phase[walk]) == WALK_STEP);
+  end
 
 endmodule

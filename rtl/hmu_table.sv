@@ -3,6 +3,7 @@ module hmu_table
 (
   input  logic clk,
   input  logic rst,
+  input  logic [BANKS-1:0] bank_rst,
   input  logic scan_en,
   output logic init_done,
 
@@ -43,7 +44,7 @@ module hmu_table
   // relink requests
   output logic [1:0] relink_push,
   output relink_t [1:0] relink_request,
-  input  logic [1:0] relink_room,
+  input  logic [RELINK_COUNT_W-1:0] relink_held,
 
   // statistics
   output logic stat_access,
@@ -174,7 +175,7 @@ module hmu_table
       .BANK (BANK_W'(bank))
     ) u_bank (
       .clk                 (clk),
-      .rst                 (rst),
+      .rst                 (bank_rst[bank]),
       .scan_en             (scan_en),
       .init_done           (init_done),
       .init_set            (init_set),
@@ -242,10 +243,29 @@ module hmu_table
   // claim rests on which operations stand in c4, known from registers at the
   // start of the cycle, and not on whether the ones ahead offer a request;
   // that keeps the other banks' c4 results out of this bank's write data
+  logic [1:0] relink_room;
+  logic [RELINK_COUNT_W-1:0] relink_occupied;
+  logic [2:0] taken_total;
+  logic [1:0] push_count;
   logic record_present;
   logic mark_in_c4;
   logic sweep_in_c4;
   logic [1:0] before_sweep;
+
+  // room in the relink FIFO: its written entries, from the link unit's
+  // register, and the pushes staged here, from this unit's own register of
+  // their number, so that no wire to the FIFO and back lies on the claims
+  assign relink_occupied = relink_held + RELINK_COUNT_W'(push_count[0]) + RELINK_COUNT_W'(push_count[1]);
+
+  always_comb begin
+    if (relink_occupied <= RELINK_COUNT_W'(RELINK_DEPTH - 2)) begin
+      relink_room = 2'd2;
+    end else if (relink_occupied == RELINK_COUNT_W'(RELINK_DEPTH - 1)) begin
+      relink_room = 2'd1;
+    end else begin
+      relink_room = 2'd0;
+    end
+  end
 
   assign record_present = |bank_record_valid;
   assign mark_in_c4 = |mark_present;
@@ -314,9 +334,6 @@ module hmu_table
   // the number of pushes is also registered as such, so that the relink
   // FIFO's room, which every bank's c4 reads, starts from one register
   // beside the FIFO and not from the banks' offer registers
-  logic [2:0] taken_total;
-  logic [1:0] push_count;
-
   always_comb begin
     taken_total = '0;
     for (int bank = 0; bank < BANKS; bank++) begin

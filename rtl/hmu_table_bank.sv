@@ -239,15 +239,18 @@ module hmu_table_bank
   assign read = issue && !skip;
 
   // compares for the c3 copy select, one cycle ahead. the word in c4 next
-  // cycle is the one in c3 now, and a queue entry's set next cycle is c4's if
-  // this cycle pushes into it; the entry that merges already holds c4's set
+  // cycle is the one in c3 now. a queue entry holds the issued set next
+  // cycle if it holds it now, or if c4's write lands on the tail now; the
+  // compares leave out whether the entry pops or the write merges, which
+  // depend on this cycle's grant, and c3 masks them with the used bits and
+  // the popped entry instead
   logic [3:0] ahead_equal;
   logic ahead_next;
   logic push_equal;
   logic [DEPTH-1:0] held_equal;
-  logic [DEPTH-1:0] match_next;
+  logic [DEPTH-1:0] copy_next;
   logic ahead_selected;
-  logic [DEPTH-1:0] queue_matched;
+  logic [DEPTH-1:0] copy_candidate;
 
   always_comb begin
     for (int request = 0; request < 4; request++) begin
@@ -272,17 +275,18 @@ module hmu_table_bank
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
       held_equal[entry] = (queue_set[entry] == issue_set);
-      match_next[entry] = (queue_push && (queue_tail == POSITION_W'(entry))) ? push_equal : held_equal[entry];
+      copy_next[entry] = (queue_used[entry] && held_equal[entry])
+                      || (c4_valid && c4_writer && (queue_tail == POSITION_W'(entry)) && push_equal);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ahead_selected <= 1'b0;
-      queue_matched <= '0;
+      copy_candidate <= '0;
     end else begin
       ahead_selected <= ahead_next;
-      queue_matched <= match_next;
+      copy_candidate <= copy_next;
     end
   end
 
@@ -339,8 +343,8 @@ module hmu_table_bank
   // read can need it
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      popped_select[entry] = popped_valid && (popped_position == POSITION_W'(entry)) && queue_matched[entry];
-      queue_select[entry] = queue_used[entry] && queue_matched[entry];
+      popped_select[entry] = copy_candidate[entry] && popped_valid && (popped_position == POSITION_W'(entry));
+      queue_select[entry] = copy_candidate[entry] && queue_used[entry];
     end
   end
 
@@ -742,10 +746,12 @@ module hmu_table_bank
     else $error("bank %0d: c4 copy select differs from its compare", BANK);
 
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      if ((rst === 1'b0) && (scan_en === 1'b0) && (queue_used[entry] || (popped_valid && popped_position == POSITION_W'(entry)))) begin
-        assert (queue_matched[entry] == (queue_set[entry] == c3_set))
+    if ((rst === 1'b0) && (scan_en === 1'b0)) begin
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        assert (queue_select[entry] == (queue_used[entry] && (queue_set[entry] == c3_set)))
           else $error("bank %0d: queue copy select of entry %0d differs from its compare", BANK, entry);
+        assert (popped_select[entry] == (popped_valid && (popped_position == POSITION_W'(entry)) && (queue_set[entry] == c3_set)))
+          else $error("bank %0d: popped copy select of entry %0d differs from its compare", BANK, entry);
       end
     end
   end
