@@ -6,15 +6,20 @@ counts sampled memory accesses per 4 KB page, keeps the pages in eight
 frequency queues, ages the counts once per epoch and sends promotion and
 demotion descriptors to the migration DMA. It is one flat block in ASAP7,
 closed at 800 MHz at the SS corner (0.63 V, 100 C) with the end-of-life
-derates of a part sold for ten years of continuous service. The ports,
+derates of a part sold for ten years of continuous service, and from
+release 2.0 also at 900 MHz on the same layout. The ports,
 formats and registers are in the interface document, which this one does not
 repeat.
 
 Clocks and throughput
 ---------------------
 
-The core clock runs at 800 MHz, an eighth of the DDR5-6400 data rate, and
-the fabric clock at 1.0 GHz, asynchronous to it. The HMU takes one record
+The core clock runs at 800 MHz, an eighth of the DDR5-6400 data rate, or
+at 900 MHz, an eighth of the DDR5-7200 data rate. Both speed grades come
+from the same silicon and one layout, which is built against the 900 MHz
+constraints and signed off at both periods (``hmu_900`` at 1.111 ns and
+``hmu`` at 1.25 ns). No latency in cycles differs between them. The fabric
+clock runs at 1.0 GHz, asynchronous to the core clock, at both grades. The HMU takes one record
 slot per core cycle. A beat holds two slots, so the core side needs one beat
 every two core cycles (400 M beats per second), well below the fabric rate,
 and the FIFO backs up onto ``rec_ready`` when records arrive faster.
@@ -113,6 +118,10 @@ An operation whose word is held by a writer in C3 or C4 or waits in the
 queue skips the macro read, which leaves the port slot to a queue write.
 The entry that was written to the macro in the previous cycle is searched as
 the oldest copy for one more cycle, so a skipped read always finds its word.
+The set compares for this search are made at C2, against the issued set, and
+registered, so that C3 selects its copy from flops masked by the used bits
+and the popped entry. The macro's word and the queue's word are each halved
+before the select between them.
 
 A write queue of four entries held the workload to about 930 updates per
 1,000 cycles, because a bank that draws a third of the records fills it in
@@ -172,7 +181,11 @@ room at the start of the cycle. The room is claimed in the order record,
 mark, sweep way 0, sweep way 1, by each operation that stands in C4, whether
 or not the operations ahead of it make a request. The claims thus follow
 from registers alone, which keeps one bank's C4 result out of another bank's
-write data. On acceptance the way's queue field becomes the
+write data. The requests taken are held in a register of their bank at the
+end of C4 (two slots, the second only for a sweep word's way 1) and packed
+into the FIFO's two write slots in the next cycle, as the FIFO's own staging
+register did up to release 1.4. A register of the number taken feeds the
+FIFO's room, so the room starts from registers beside the FIFO. On acceptance the way's queue field becomes the
 target and its linked bit is set (or cleared for an unlink). A request that
 does not fit is dropped, the way's queue and linked fields are left as they
 were, and DROPPED counts it. The table pipeline never waits for the link
@@ -190,7 +203,9 @@ sweep word that reaches C4 in the first two cycles of an epoch therefore
 still counts in the old epoch, and its relink request carries the old
 parity, which the sequencer lowers as for any stale request. A bank with a
 writing operation in C3 issues nothing for one cycle as the epoch changes,
-so that no word is halved twice. Walk and debug responses leave one cycle
+so that no word is halved twice. That cycle is the one in which the epoch
+unit's registered boundary strobe is high, which equals a change of the
+epoch number against its copy of one cycle before. Walk and debug responses leave one cycle
 after C4, from a register.
 
 Relink unit
@@ -252,6 +267,16 @@ hot or cold. A walk steps over an entry that fails these tests, and stops
 when a back link fails (stepping from B to C, C must point back to B), at a
 null pointer, after ``2 x CANDIDATES`` steps, when its list is full, or at
 the end of the window.
+
+The selector sends its table reads and marks through a request register,
+so that the bank arbitration sees only flops. The register takes a new
+request only when it is empty, and a walk read that still waits when the
+window closes is dropped in the boundary cycle. A walk step therefore takes
+one cycle more than in release 1.4, and in the bench a full walk of 64
+steps took 448 to 475 of the 512 cycles of the window. Each list registers
+the compare of every entry with the walk's index a cycle ahead, which is
+exact because a walk evaluates only after a step cycle in which neither its
+index nor its list's entries change.
 
 A taken entry joins its candidate list unless the list already holds its
 index. Once both walks have ended, the selector sends a mark for each entry
@@ -629,16 +654,20 @@ Cell delays carry 5% OCV plus 6% end-of-life, 1.11 late and 0.89 early. Nets
 carry 1.05 and 0.95, and the macros, which have a typical view only, 1.16 and
 0.84. Setup uncertainty is 38 ps on the core clock and 30 ps on the fabric
 clock, and hold uncertainty 10 ps. The core period less uncertainty leaves
-1,212 ps.
+1,073 ps at 900 MHz and 1,212 ps at 800 MHz. The layout is built against the
+900 MHz figures.
 
-==================================  ================================================
-path                                budget
-==================================  ================================================
-forwarding loop at SS, derated      580 to 730 ps of 1,212
-macro read to C3 flop               218 x 1.16 = 253 ps of macro delay, about 340 ps
-descriptor output                   1,250 - 560 - 38 = 652 ps from the clock
-record input                        1,000 - 400 - 30 = 570 ps to the FIFO register
-==================================  ================================================
+==================================  ======================================  ======================================
+path                                900 MHz                                 800 MHz
+==================================  ======================================  ======================================
+forwarding loop at SS, derated      580 to 730 ps of 1,073                  580 to 730 ps of 1,212
+macro read to C3 flop               218 x 1.16 = 253 ps of macro delay,     the same
+                                    about 340 ps
+descriptor output                   1,111 - 560 - 38 = 513 ps from the      1,250 - 560 - 38 = 652 ps
+                                    registers' mean clock arrival
+record input                        1,000 - 400 - 30 = 570 ps to the FIFO   the same
+                                    register
+==================================  ======================================  ======================================
 
 Crossings and reset inputs are bounded by ``set_max_delay
 -ignore_clock_latency`` at 1.0 ns, the fabric period, with
