@@ -7,7 +7,7 @@ module hmu_relink_fifo
   input  logic rst,
   input  logic [1:0] push,
   input  relink_t [1:0] push_request,
-  output logic [PTR_BITS:0] held,
+  output logic [$clog2(DEPTH):0] held,
   input  logic pop,
   output logic pop_valid,
   output relink_t pop_request,
