@@ -9,8 +9,8 @@ a second reading of the plan, DR-14 to DR-17 from the review of the
 changes of release 1.3 (lists of 32 entries, a new outline and spare cells),
 DR-18 to DR-22 from the review of release 1.4 (a sticky STATUS bit made as
 a metal-only change on the layout of release 1.3), and DR-23 to DR-28 from
-the review of release 2.0 (a 900 MHz grade on the same layout). The release
-2.0 rows other than DR-28 have no run yet.
+the review of release 2.0 (a 900 MHz grade on the same layout). Release 2.0
+is not signed off yet, and its rows name what has run so far.
 
 .. list-table::
    :header-rows: 1
@@ -244,35 +244,41 @@ the review of release 2.0 (a 900 MHz grade on the same layout). The release
      - The release 1.4 RTL is placed once at 1.111 ns, every family that
        misses gets an RTL change, and placed timing must come within 5% of
        the period before closure work.
-     - not yet run (release 2.0)
+     - placements P0 to P7 and routed trials F1 to F3 in the run record of
+       the 900 MHz grade: -307.4 ps at the first placement, -100.2 ps at
+       best, so the 5% goal is not met; the routed trial F3 met the flow's
+       timing with 14.8% added buffers
    * - DR-24
      - The descriptor output budget counted the clock insertion, which
        left 513 ps against about 600 ps of need.
      - high
      - The budget is 513 ps from the registers' mean clock arrival to the
        pin.
-     - not yet run (release 2.0)
+     - the port table of ``make views_readback`` checks it per grade; not
+       yet run on a 2.0 layout
    * - DR-25
      - A synthesis at 1.111 ns can outgrow the fixed outline, whose
        starting utilization must stay within 52 +/- 1%.
      - medium
      - A budget of 14,943 um2 of cells and macros, read at the first
        synthesis at 1.111 ns.
-     - not yet run (release 2.0)
+     - first synthesis at 1.111 ns: 14,667.8 um2; 14,795.7 um2 after the
+       RTL changes; the floorplan check in CI
    * - DR-26
      - With one design description one of the two grades takes its power
        workload at the wrong period.
      - medium
      - The 900 MHz configuration has a design description of its own,
        with ``clk_core`` at 1.111 ns and the bench run at that period.
-     - not yet run (release 2.0); the bench at 1.111 ns runs from
-       ``make bench_900``
+     - ``signoff/hmu_900.toml`` names ``design_900.json``; its bench runs in
+       CI at 1.111 ns (999.3 updates per 1,000 cycles); its power run is
+       not yet made on a 2.0 layout
    * - DR-27
      - The locked limits of ``hmu_eco`` stay in the lock after the
        configuration leaves, so the lock check fails everywhere.
      - medium
      - The limits leave the lock with the configuration.
-     - not yet run (release 2.0)
+     - ``signoff run --only lock`` passes on ``hmu`` and ``hmu_900`` in CI
    * - DR-28
      - The bench of release 1.4 stopped in the simulator at 1.111 ns: in
        ``resets`` the fabric reset before the first pop was timed from the

@@ -1,0 +1,130 @@
+Release 2.0 work: the 900 MHz grade
+===================================
+
+The RTL of release 1.4, with STATUS.DROP folded in (commit 314d192), was
+synthesized and placed once against the 900 MHz constraints (``clk_core`` at
+1.111 ns) before any RTL change was chosen. Placed timing is read by the
+flow's placement report and by a listing of every missing endpoint with its
+startpoint, at SS with the derates, OCV, uncertainty, scan flops and clock
+gates, under ideal clocks. Trials P0 to P7 and F1 to F3 ran in a scratch copy
+of the checkout at 8 threads; the release layout is built at the flow's
+pinned 6 threads.
+
+First placement at 1.111 ns
+---------------------------
+
+Synthesis gave 14,667.8 um2 of cells and macros, against the budget of
+14,943 um2 (release 1.3: 14,675.5). The first legalization failed: the
+timing-driven placement after stitching had resized two spare flops, and
+the larger overlapped its neighbour in the fixed group (``DPL-0033``). The
+spares now keep their masters from there on (commit 1321af4).
+
+::
+
+   setup slack clk_core: -307.4
+   tns max -33989.80
+   u_table.g_bank[0].u_bank.queue_used[7]$_DFFE_PP_/D (SDFHx4_ASAP7_75t_R) 1030.62 1338.04 -307.42 (VIOLATED)
+
+=======================================================================  ===========  =========
+family (start -> end)                                                    worst (ps)   endpoints
+=======================================================================  ===========  =========
+demote list mark pointer -> 32-way select -> bank arbitration ->         -307.4       119
+write queue state, table macro address, queue clock-gate enables
+table bank C4 tag -> relink offer packing -> relink FIFO staging         -234.3       40
+register, DROPPED statistic
+write queue entry set -> 128-bit copy select -> c4_word                  -143.2       45
+walk index -> 32-way duplicate check -> list counts                      -113.8       7
+walk phase -> table request -> bank arbitration -> c3_tag                -51.4        16
+``rec_valid`` -> ``rec_ready`` (fabric clock, unchanged by the grade)    -50.9        1
+table init -> record FIFO pop -> beat register                           -37.3        33
+=======================================================================  ===========  =========
+
+RTL changes and their placements
+--------------------------------
+
+Each change keeps every latency in cycles that the ports and registers show.
+The bench passed at both periods after each (12 of 12 runs, 999.6 or 999.3
+and 998.8 or 998.9 updates per 1,000 cycles), and the RTL's assertions
+compare each precomputed signal with its direct form.
+
+=====  =======================================================  ========  ==========  ==========
+trial  change (cumulative)                                      WNS (ps)  TNS (ps)    area um2
+=====  =======================================================  ========  ==========  ==========
+P0     release 1.4 RTL                                          -307.4    -33,989.8   14,667.8
+P1     C3 copy selects from compares made at C2, macro word     -142.6    -14,164.3   14,743.6
+       halved before the select, relink offers registered per
+       bank and packed in the next cycle
+P2     epoch strobe from the epoch unit's register, raw drop    -190.2    -24,332.3   14,764.1
+       bits, FIFO full flag formed ahead of the write enable
+P3     registered push count for the FIFO's room                -149.4    -14,199.2   14,764.1
+P4     selector request register, duplicate check a cycle       -172.0    -6,438.0    14,784.0
+       ahead, list counts with take as the last select
+P5     room formed beside the banks, registered C3 selects,     -100.2    -2,433.4    14,829.2
+       core reset in eight copies by unit
+P6     C3 selects free of the grant                             -169.8    -5,089.5    14,837.1
+P7     sequencer no-op decided as a request is taken            -335.3    -15,513.6   14,795.7
+       (commit c99f2b5)
+=====  =======================================================  ========  ==========  ==========
+
+Each change removed the family that it was aimed at: after P1 no path ends
+in the relink FIFO's staging (its successors ``c5_*`` read -10 to -111 ps),
+after P4 none starts at a list's mark pointer or reaches the banks from the
+selector's list logic, and after P5 none ends in a queue clock-gate enable
+below -10 ps. The worst figure moves by up to 170 ps from one placement to
+the next with small changes of the netlist, because the placer puts
+registers of one family at different ends of the die: in P6 the relink
+sequencer's queue numbers sat 100 um from the link macros (-169.8 ps), in
+P7 the selector's request register sat far from the candidate lists, whose
+32-way mark select now feeds it (-335.3 ps). The target of placed timing
+within 5% of the period (-55.6 ps) was not reached. The best placement, P5,
+read -100.2 ps (9.0% of the period).
+
+Repair after the clock tree
+---------------------------
+
+With the tool's default repair sequence the tree stage of the P2 RTL went
+from -259.9 ps to +15.7 ps by inserting 13,030 buffers and resizing 42,066
+cells; the routed layout had 57,961 placed cells, some 30% of them added by
+layout (F1). Sizing, pin swaps and threshold swaps alone took the same tree
+to +35.9 ps with no buffer (F2), so the tree stage now sizes first and
+buffers only if an end is still short (commit 242a8d0), as the routed
+repair already did.
+
+=====  ==========  =========  =====================  =================  ======  ======  ======
+trial  RTL         placed     slew and load buffers  hold buffers       timing  SLVT    flow's
+                   cells                                                repair          final
+                                                                                        setup /
+                                                                                        hold ps
+=====  ==========  =========  =====================  =================  ======  ======  ======
+F1     62431b4     57,961     4,145                  767                12,417  n/a     +19.7 /
+                                                                                        +5.3
+F2     62431b4     47,805     5,188                  1,206              0       4.3%    +18.9 /
+                                                                                        +5.2
+F3     c99f2b5     48,521     5,792                  1,372              2       3.3%    +19.4 /
+                                                                                        +5.1
+=====  ==========  =========  =====================  =================  ======  ======  ======
+
+In F3 the buffers added by layout are 7,166 of 48,521 placed cells, 14.8%,
+against the ceiling of 15% (release 1.3: 14.9%). The tree stage of F3 read
+-360.5 ps before repair, with 615 missing endpoints, and sizing resized
+20,992 cells (3,622 threshold swaps) and inserted no buffer.
+
+Function after the changes
+--------------------------
+
+``signoff run signoff/hmu.toml --only lock,design,bench,coverage,mutants,faults``
+at c99f2b5: all pass, faults 6 of 6. The draw leaves three survivors: the
+relink FIFO's empty flag without its staged pushes (as in release 1.4), and
+two in the halving of a write queue word (``queue_halved``: an inverted
+queue-zero test and the expiry enable stuck at 1). A queue word needs
+halving only when it waited in a write queue across an epoch boundary and
+is hit again by its next operation in the first cycles of the new epoch,
+which the locked bench does not reach. The bench is locked, so these stay
+as listed survivors.
+
+Not run here
+------------
+
+Sign-off timing, power, IR drop, DRC and LVS of a 2.0 layout, the gate-level
+simulation, the equivalence check of a 2.0 final netlist, the views and the
+port table of a 2.0 layout, and the release run.
