@@ -106,6 +106,16 @@ shorter period takes come off the block's share alone, from 652 to 513 ps,
 and the controller keeps its 560 ps. Port slacks at both grades are under
 Port timing.
 
+Changes from release 1.4 to release 2.0
+---------------------------------------
+
+Release 2.0 keeps the outline, the pin names, edges, order and offsets of
+release 1.3, and STATUS.DROP is now part of the RTL. The layout is new: the
+RTL was changed for the 900 MHz grade without a change of any cycle that
+the ports show, and the cells, the clock tree and the routing differ from
+release 1.4. Release 2.0 is not signed off yet, and the views committed
+under ``views/`` are still those of release 1.4.
+
 Changes from release 1.3 to release 1.4
 ---------------------------------------
 
@@ -125,8 +135,8 @@ in metal only. For the controller top:
   tree paths and every other arc are unchanged.
 * The port slacks of the block and through both models, the clock
   arrivals and the hand-off constraints are those of release 1.3 to
-  0.1 ps (``make eco_views``, item ``hand-off`` at 0.00 ps), so the tables
-  below stand for both releases.
+  0.1 ps (the views of the change at commit 945c71d, item ``hand-off`` at
+  0.00 ps). Release 2.0 is a new layout, whose figures replace these.
 * One spare flop on ``clk_core`` (``spare_33_flop_1``) now holds DROP. It
   was on its scan chain before and keeps its place there, so the chains'
   lengths and orders are unchanged.
