@@ -120,8 +120,7 @@ The entry that was written to the macro in the previous cycle is searched as
 the oldest copy for one more cycle, so a skipped read always finds its word.
 The set compares for this search are made at C2, against the issued set, and
 registered, so that C3 selects its copy from flops masked by the used bits
-and the popped entry. The macro's word and the queue's word are each halved
-before the select between them.
+and the popped entry.
 
 A write queue of four entries held the workload to about 930 updates per
 1,000 cycles, because a bank that draws a third of the records fills it in

@@ -285,6 +285,11 @@ module hmu_table
   logic [BANKS-1:0] c5_mark;
   logic [BANKS-1:0][WAYS-1:0] c5_sweep;
   relink_t [BANKS-1:0][WAYS-1:0] c5_relink;
+  // the payload registers leave out what every offer of a cycle shares or
+  // what the bank fixes: the epoch parity and the bank bits of the index
+  localparam int HELD_W = $bits(relink_t) - BANK_W - 1;
+  logic [BANKS-1:0][WAYS-1:0][HELD_W-1:0] c5_held;
+  logic c5_parity;
   logic [BANKS-1:0][WAYS-1:0] c5_dropped;
   logic [BANKS-1:0][WAYS-1:0] offer_taken;
 
@@ -319,15 +324,21 @@ module hmu_table
     // payloads load only with an offer
     always_ff @(posedge clk) begin
       if (rst) begin
-        c5_relink[bank] <= '0;
+        c5_held[bank] <= '0;
       end else begin
         if (offered[0]) begin
-          c5_relink[bank][0] <= first;
+          c5_held[bank][0] <= {first.kind, first.index[INDEX_W-BANK_W-1:0], first.from_queue, first.to_queue};
         end
         if (offered[1]) begin
-          c5_relink[bank][1] <= sweep_relink[bank][1];
+          c5_held[bank][1] <= {sweep_relink[bank][1].kind, sweep_relink[bank][1].index[INDEX_W-BANK_W-1:0],
+                               sweep_relink[bank][1].from_queue, sweep_relink[bank][1].to_queue};
         end
       end
+    end
+
+    for (genvar slot = 0; slot < WAYS; slot++) begin : g_slot
+      assign c5_relink[bank][slot] = {c5_held[bank][slot][HELD_W-1 -: 2], BANK_W'(bank),
+                                      c5_held[bank][slot][HELD_W-3:0], c5_parity};
     end
   end
 
@@ -346,6 +357,14 @@ module hmu_table
       push_count <= '0;
     end else begin
       push_count <= {taken_total >= 3'd2, taken_total >= 3'd1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      c5_parity <= 1'b0;
+    end else begin
+      c5_parity <= c4_epoch[0];
     end
   end
 

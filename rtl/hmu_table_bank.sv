@@ -360,23 +360,15 @@ module hmu_table_bank
     end
   end
 
-  // halving for the epoch of the next cycle, raw words for debug reads. the
-  // macro word is halved before the select, so that its late read data meets
-  // one mux only
-  entry_t [WAYS-1:0] queue_halved;
-  entry_t [WAYS-1:0] read_halved;
-
+  // halving for the epoch of the next cycle, raw words for debug reads
   assign older_word = (queue_match || popped_match) ? queue_word : ram_rdata;
   assign expiry_on = (lifetime != '0);
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      queue_halved[way] = halve(queue_word[way*64 +: 64], c3_epoch, expiry_on);
-      read_halved[way] = halve(ram_rdata[way*64 +: 64], c3_epoch, expiry_on);
+      older_halved[way] = halve(older_word[way*64 +: 64], c3_epoch, expiry_on);
     end
   end
-
-  assign older_halved = (queue_match || popped_match) ? queue_halved : read_halved;
 
   // the op one cycle ahead is taken straight from its c4 result, which is already
   // halved for this epoch
