@@ -262,8 +262,10 @@ is not signed off yet, and its rows name what has run so far.
      - medium
      - A budget of 14,943 um2 of cells and macros, read at the first
        synthesis at 1.111 ns.
-     - first synthesis at 1.111 ns: 14,667.8 um2; 14,795.7 um2 after the
-       RTL changes; the floorplan check in CI
+     - first synthesis at 1.111 ns: 14,667.8 um2 by the synthesis report;
+       after the RTL changes the floorplan check in CI reads 14,927.9 um2
+       (53.0%) by the cells' LEF sizes, after an area change that took it
+       back from 53.1%
    * - DR-26
      - With one design description one of the two grades takes its power
        workload at the wrong period.

@@ -64,6 +64,8 @@ P5     room formed beside the banks, registered C3 selects,     -100.2    -2,433
 P6     C3 selects free of the grant                             -169.8    -5,089.5    14,837.1
 P7     sequencer no-op decided as a request is taken            -335.3    -15,513.6   14,795.7
        (commit c99f2b5)
+P8     one halver, smaller relink payload registers (commit     -262.4    -3,872.5    14,756.7
+       9f7188a, the area change below), at 6 threads
 =====  =======================================================  ========  ==========  ==========
 
 Each change removed the family that it was aimed at: after P1 no path ends
@@ -75,7 +77,10 @@ the next with small changes of the netlist, because the placer puts
 registers of one family at different ends of the die: in P6 the relink
 sequencer's queue numbers sat 100 um from the link macros (-169.8 ps), in
 P7 the selector's request register sat far from the candidate lists, whose
-32-way mark select now feeds it (-335.3 ps). The target of placed timing
+32-way mark select now feeds it (-335.3 ps), and in P8 the same register
+sat at the east edge, 150 um from table macro 0 at the west, whose address
+it reaches through bank 0's arbitration (-262.4 ps, 9 of the 63 missing
+endpoints). The target of placed timing
 within 5% of the period (-55.6 ps) was not reached. The best placement, P5,
 read -100.2 ps (9.0% of the period).
 
@@ -102,25 +107,43 @@ F2     62431b4     47,805     5,188                  1,206              0       
                                                                                         +5.2
 F3     c99f2b5     48,521     5,792                  1,372              2       3.3%    +19.4 /
                                                                                         +5.1
+F4     9f7188a,    47,887     5,651                  1,250              0       3.1%    +19.7 /
+       6 threads                                                                        +5.1
 =====  ==========  =========  =====================  =================  ======  ======  ======
 
 In F3 the buffers added by layout are 7,166 of 48,521 placed cells, 14.8%,
-against the ceiling of 15% (release 1.3: 14.9%). The tree stage of F3 read
+against the ceiling of 15% (release 1.3: 14.9%), and in F4, the layout of
+the RTL as it stands, 6,901 of 47,887, 14.4%. The flow's layout repeats at
+a fixed thread count, and F3 at 8 threads and the main build of c99f2b5 at
+6 threads gave the same placement and the same final slacks. The tree stage of F3 read
 -360.5 ps before repair, with 615 missing endpoints, and sizing resized
 20,992 cells (3,622 threshold swaps) and inserted no buffer.
+
+Area
+----
+
+The floorplan check of CI reads the starting utilization from the
+synthesized netlist with the cells' LEF sizes. At c99f2b5 it read 53.1%
+(14,966.9 um2 of cells and macros against 14,943), over the 52 +/- 1%
+band. A synthesis that aims at the sign-off derate instead of 5% beyond it
+(1.11 for 1.16) gave 14,972.1 um2, no smaller. The halving of the C3 copy
+was taken back to one halver after the select, and the relink payload
+registers leave out the bank bits and hold one epoch parity for all
+offers: 14,927.9 um2 (53.0%) at commit 9f7188a, with 14,756.7 um2 by the
+synthesis report.
 
 Function after the changes
 --------------------------
 
 ``signoff run signoff/hmu.toml --only lock,design,bench,coverage,mutants,faults``
-at c99f2b5: all pass, faults 6 of 6. The draw leaves three survivors: the
+at c99f2b5: all pass, faults 6 of 6. The draw left three survivors: the
 relink FIFO's empty flag without its staged pushes (as in release 1.4), and
-two in the halving of a write queue word (``queue_halved``: an inverted
+two in the second halver of c99f2b5, on the write queue's word (an inverted
 queue-zero test and the expiry enable stuck at 1). A queue word needs
 halving only when it waited in a write queue across an epoch boundary and
-is hit again by its next operation in the first cycles of the new epoch,
-which the locked bench does not reach. The bench is locked, so these stay
-as listed survivors.
+is hit again in the first cycles of the new epoch, which the locked bench
+does not reach. That halver left with the area change of 9f7188a; the
+mutant draw was not run again on 9f7188a here, and CI runs it.
 
 Not run here
 ------------

@@ -152,13 +152,13 @@ placement overflow before routing and the global-route overflow after it.
      - n/a
      - bench only: 12 of 12 runs at both periods, 999.6 and 998.8 updates per 1,000 cycles
    * - :doc:`2026-12-24-grade-900`
-     - 314d192 to c99f2b5
-     - placement (P0 to P7), GDS (F1 to F3), at 1.111 ns
-     - 48,521 (F3)
-     - -307.4 (P0), -100.2 (P5, best), -335.3 (P7) placed; +19.4 (F3, flow's final)
-     - -33,989.8 (P0), -2,433.4 (P5)
-     - n/a
-     - +5.1 (F3, flow's final, FF)
+     - 314d192 to 9f7188a
+     - placement (P0 to P8), GDS (F1 to F4), at 1.111 ns
+     - 47,887 (F4)
+     - -307.4 (P0), -100.2 (P5, best), -262.4 (P8) placed; +19.7 (F4, flow's final)
+     - -33,989.8 (P0), -2,433.4 (P5), -3,872.5 (P8)
+     - +174.4 (P8)
+     - +5.1 (F4, flow's final, FF)
      - not read
      - not run
-     - 14,667.8 (P0) to 14,795.7 (P7) cells and macros
+     - 14,667.8 (P0) to 14,756.7 (P8) cells and macros, synthesis report

@@ -57,9 +57,9 @@ What is done in the tree at the commit of this README:
   by unit. The worst placed slack went from -307.4 ps to -100.2 ps at best,
   and moves by up to 170 ps between placements.
 - The repair after the clock tree sizes first and buffers only what sizing
-  leaves short. At 8 threads the layout of commit c99f2b5 met the flow's own
-  final timing (+19.4 ps setup at SS, +5.1 ps hold at FF) with 14.8% of its
-  48,521 placed cells added as buffers and 3.3% SLVT.
+  leaves short. The layout of commit 9f7188a (trial F4, 6 threads) met the
+  flow's own final timing (+19.7 ps setup at SS, +5.1 ps hold at FF) with
+  14.4% of its 47,887 placed cells added as buffers and 3.1% SLVT.
 - Hand-off views are written per grade (`views/`), and the integration notes
   give what differs between the grades.
 
@@ -68,8 +68,7 @@ Open in 2.0: placed timing within 5% of the period was not reached (best
 layout in both configurations, nor the release run; the released abstract
 and timing models under `views/` and the digests in `eco/base_digests.txt`
 are not yet those of a 2.0 layout (the digests come from a trial layout);
-two mutants of the draw survive in the halving of a write queue word,
-which the locked bench does not reach; a full walk now takes 448 to 475 of
+a full walk now takes 448 to 475 of
 the 512 cycles of its window in the bench. The pending rows are in
 `signoff/pending`.
 
@@ -78,12 +77,12 @@ Targets of release 2.0, with the figures measured so far:
 | figure | target | release 1.4 (800 MHz) | release 2.0 so far |
 |---|---|---|---|
 | sign-off, release bar, clean clone | SIGNOFF PASS on `hmu_900` and `hmu`, one layout | SIGNOFF PASS | not run |
-| setup / hold, flow's final timing | met in both configurations | +24.7 / +2.7 ps (sign-off) | +19.4 / +5.1 ps at 900 MHz (flow, trial F3, 8 threads) |
-| placed timing at 1.111 ns | within 5% of the period | n/a | -100.2 ps best (P5), -335.3 ps at c99f2b5 (P7) |
-| buffers added by layout, spares apart | <= 15% of placed cells | 14.9% | 14.8% (F3) |
-| SLVT share | <= 35% | 3.9% | 3.3% (F3) |
+| setup / hold, flow's final timing | met in both configurations | +24.7 / +2.7 ps (sign-off) | +19.7 / +5.1 ps at 900 MHz (flow, trial F4 of 9f7188a) |
+| placed timing at 1.111 ns | within 5% of the period | n/a | -100.2 ps best (P5), -262.4 ps at 9f7188a (P8) |
+| buffers added by layout, spares apart | <= 15% of placed cells | 14.9% | 14.4% (F4) |
+| SLVT share | <= 35% | 3.9% | 3.1% (F4) |
 | updates per 1,000 core cycles | >= 990 at both periods | 998.8 | 999.3 at 1.111 ns, 998.9 at 1.25 ns (sign-off bench) |
-| synthesized cells and macros | <= 14,943 um2 | 14,675.5 um2 | 14,795.7 um2 (c99f2b5) |
+| synthesized cells and macros | <= 14,943 um2 | 14,675.5 um2 | 14,927.9 um2 by the floorplan check's LEF sizes, 53.0% (9f7188a) |
 | die, pins | unchanged | 29,673 um2 | 29,673 um2, floorplan check passing in CI |
 | coverage, mutants, planted faults | >= 90%, 85/70%, all | 99.8/99.3%, 96.7/100%, 6 of 6 | passing at c99f2b5 (800 MHz run), 6 of 6 |
 | port hold / setup, hand-off constraints, insertion, slew, IR drop, power | see `signoff/hmu_900.limits.toml` and the architecture's budgets | see release 1.4 | not measured on a 2.0 layout |
