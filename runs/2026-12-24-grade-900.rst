@@ -145,9 +145,24 @@ is hit again in the first cycles of the new epoch, which the locked bench
 does not reach. That halver left with the area change of 9f7188a; the
 mutant draw was not run again on 9f7188a here, and CI runs it.
 
+Sign-off command on a trial layout
+----------------------------------
+
+``signoff run signoff/hmu_900.toml -j 6`` ran on the layout of commit
+e31b507 (the netlist of c99f2b5, built at 6 threads in the main build
+folder, before the area change of 9f7188a). By the end of the session
+these checks had passed, with none failed: lock, rebuilt (against views
+left in the build folder from release 1.4, so it shows nothing), placement,
+grid, size, structure, design, lvs, equiv, crossings, routing, rtl, bench,
+parasitics, electrical, slack (36 of 36), corners, macros, power, ir,
+coverage, clocks, sdc, exceptions, constrained, drc and gatesim (24 of 24);
+antenna and frozen were N/A. The mutant and fault checks and the verdict
+had not come, and the run is not a release run. Its layout is not that of
+9f7188a.
+
 Not run here
 ------------
 
-Sign-off timing, power, IR drop, DRC and LVS of a 2.0 layout, the gate-level
-simulation, the equivalence check of a 2.0 final netlist, the views and the
-port table of a 2.0 layout, and the release run.
+The sign-off command on the layout of 9f7188a and on ``hmu`` at 800 MHz,
+the views and the port table of a 2.0 layout, ``make signoff`` and the
+release run.
