@@ -159,9 +159,10 @@ set branch_cell BUFx24_ASAP7_75t_L
 # gave 113 ps of slew at the input of a tap buffer, over the 50 ps limit
 set delay_cell BUFx6f_ASAP7_75t_L
 # the buffer at each macro drives its 25 fF clock pin alone; a BUFx12f
-# there took 15.8 uW each in the sign-off power run of a release 1.2 trial,
-# and a BUFx8 keeps the pin's slew at 46.5 ps by the own clock check
-set macro_clock_cell BUFx8_ASAP7_75t_L
+# there took 15.8 uW each in the sign-off power run of a release 1.2 trial.
+# A BUFx8 kept the pin itself at 44 ps but read 50.4 to 53.9 ps at its own
+# output at SS, where the driver sees the whole pin; a BUFx12 reads 40.7
+set macro_clock_cell BUFx12_ASAP7_75t_L
 # share of the way from the tap to the macro's clock pin, along x first,
 # at which the macro's buffer stands; at 0.5 the link macros' pins, at the
 # far corner of their edge, were 28 to 38 um of wire from their buffers,
