@@ -193,7 +193,8 @@ if {[llength $lone_spares]} {
   puts "PASS spares/leaves: every spare flop shares its leaf net with registers"
 }
 
-# slew at every pin that the clock networks reach
+# slew at every pin that the clock networks reach, the drivers' outputs
+# too, since a driver can read more than its loads
 proc clock_slews {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -206,6 +207,8 @@ proc clock_slews {net} {
     if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          set output_pin "[$inst getName]/[[$output getMTerm] getName]"
+          lappend found [list [get_property [get_pins $output_pin] slew_max] $output_pin]
           lappend found {*}[clock_slews [$output getNet]]
         }
       }
