@@ -2465,6 +2465,342 @@ module hmu_tb;
     scan_with_writes_queued();
     $display("subtest rec_ready after resets of the minimum length");
     reset_release_deadlines();
+    test_reset_phases();
+  endtask
+
+  // resets released at every phase
+
+  // a pin change acts at the next edge of each clock, so the gap between
+  // edges in which it falls decides all that follows. a class is the
+  // distance in ps from the first core edge after the change to the first
+  // fabric edge after it, or for a pin that one clock samples, from that
+  // clock's first edge to the other clock's next one. at 1.112 ns the core
+  // edges take 125 places in the fabric period and the fabric edges 139 in
+  // the core period, 8 ps apart, and both pins 264; at 1.25 ns there are 4,
+  // 5 and 9
+  typedef enum int {PINS_CORE, PINS_FABRIC, PINS_BOTH} pins_t;
+
+  longint core_grid_ps;
+  longint fabric_grid_ps;
+  longint core_step_ps;
+  localparam longint FABRIC_STEP_PS = 1000;
+  localparam longint RESET_PS = 20000;
+
+  function automatic longint time_ps(realtime t);
+    return longint'(t * 1000.0);
+  endfunction
+
+  // edge grids of the running clocks
+  function automatic void take_grids();
+    core_step_ps = time_ps(edge_time(core_edges - 1)) - time_ps(edge_time(core_edges - 2));
+    core_grid_ps = time_ps(edge_time(core_edges - 1));
+    fabric_grid_ps = time_ps(fabric_edge_time);
+  endfunction
+
+  // nth edge strictly after a time
+  function automatic longint edge_after(longint grid, longint step, longint t, int n);
+    longint whole;
+    whole = (t - grid) / step;
+    if (t < grid && (t - grid) % step != 0) whole--;
+    return grid + (whole + longint'(n)) * step;
+  endfunction
+
+  function automatic longint core_edge_after(longint t, int n = 1);
+    return edge_after(core_grid_ps, core_step_ps, t, n);
+  endfunction
+
+  function automatic longint fabric_edge_after(longint t, int n = 1);
+    return edge_after(fabric_grid_ps, FABRIC_STEP_PS, t, n);
+  endfunction
+
+  function automatic longint phase_class(pins_t pins, longint t);
+    longint core_edge;
+    longint fabric_edge;
+    core_edge = core_edge_after(t);
+    fabric_edge = fabric_edge_after(t);
+    case (pins)
+      PINS_CORE: return fabric_edge_after(core_edge) - core_edge;
+      PINS_FABRIC: return core_edge_after(fabric_edge) - fabric_edge;
+      default: return core_edge - fabric_edge;
+    endcase
+  endfunction
+
+  // middle of the gap around a time, or -1 for a gap too short to split
+  function automatic longint gap_middle(longint t, output longint gap_end);
+    longint gap_start;
+    gap_end = core_edge_after(t) < fabric_edge_after(t) ? core_edge_after(t) : fabric_edge_after(t);
+    gap_start = core_edge_after(t - core_step_ps) > fabric_edge_after(t - FABRIC_STEP_PS)
+              ? core_edge_after(t - core_step_ps) : fabric_edge_after(t - FABRIC_STEP_PS);
+    if (gap_end - gap_start < 2) return -1;
+    return gap_start + (gap_end - gap_start) / 2;
+  endfunction
+
+  function automatic longint gcd(longint a, longint b);
+    while (b != 0) begin
+      longint r;
+      r = a % b;
+      a = b;
+      b = r;
+    end
+    return a;
+  endfunction
+
+  // classes over one whole round of both clocks
+  function automatic void phase_classes(pins_t pins, ref bit classes[longint]);
+    longint round;
+    longint t;
+    longint gap_end;
+    classes.delete();
+    round = core_step_ps / gcd(core_step_ps, FABRIC_STEP_PS) * FABRIC_STEP_PS;
+    t = core_grid_ps;
+    while (t < core_grid_ps + round) begin
+      longint middle;
+      middle = gap_middle(t, gap_end);
+      if (middle >= 0) classes[phase_class(pins, middle)] = 1;
+      t = gap_end;
+    end
+  endfunction
+
+  // first release a reset length ahead in a class still to do
+  function automatic longint next_release(pins_t pins, bit classes[longint]);
+    longint t;
+    longint gap_end;
+    t = time_ps($realtime) + RESET_PS + 2000;
+    forever begin
+      longint middle;
+      middle = gap_middle(t, gap_end);
+      if (middle >= 0 && classes.exists(phase_class(pins, middle))) return middle;
+      t = gap_end;
+    end
+  endfunction
+
+  // one reset of the minimum length, rising at the given time. rec_ready
+  // is sampled after every fabric edge against the edges counted in the
+  // interface and the specification, and a beat offered once it is low must
+  // be taken at the first edge after it rises
+  longint beats_at_fabric_reset = 0;
+  bit [39:0] phase_pages[$];
+
+  task automatic phase_release(pins_t pins, longint rise, string label);
+    bit core;
+    bit fabric;
+    longint fall;
+    longint ready_fall;
+    longint hold_end;
+    longint ready_rise;
+    longint sample;
+    longint offered_at;
+    bit [39:0] page;
+    bit wrong;
+    core = pins != PINS_FABRIC;
+    fabric = pins != PINS_CORE;
+    // a fall in the time step of an edge would race it, so it moves 1 ps
+    // earlier
+    fall = rise - RESET_PS;
+    if (core_edge_after(fall - 1) == fall || fabric_edge_after(fall - 1) == fall) fall--;
+
+    // edges counted from the pins
+    if (core && fabric) begin
+      ready_fall = fabric_edge_after(fall, 3) < fabric_edge_after(core_edge_after(fall, 3), 3)
+                 ? fabric_edge_after(fall, 3) : fabric_edge_after(core_edge_after(fall, 3), 3);
+      hold_end = core_edge_after(rise, 5) > core_edge_after(fabric_edge_after(rise, 3), 4)
+               ? core_edge_after(rise, 5) : core_edge_after(fabric_edge_after(rise, 3), 4);
+    end else if (core) begin
+      ready_fall = fabric_edge_after(core_edge_after(fall, 3), 3);
+      hold_end = core_edge_after(rise, 5);
+    end else begin
+      ready_fall = fabric_edge_after(fall, 3);
+      hold_end = core_edge_after(fabric_edge_after(rise, 3), 4);
+    end
+    ready_rise = fabric_edge_after(hold_end, 3);
+
+    pause(real'(fall - time_ps($realtime)) / 1000.0, label);
+    if (rec_ready !== 1'b1) fail($sformatf("%s: rec_ready low as the reset begins", label));
+    if (core) rst_core_n = 0;
+    if (fabric) rst_fabric_n = 0;
+    if (core) begin
+      model.reset();
+      reset_sync_counts();
+    end
+    fork
+      begin
+        pause(real'(rise - time_ps($realtime)) / 1000.0, label);
+        rst_core_n = 1;
+        rst_fabric_n = 1;
+      end
+      begin
+        wrong = 0;
+        offered_at = 0;
+        sample = fabric_edge_after(fall);
+        while (sample <= ready_rise) begin
+          bit expected;
+          pause(real'(sample + 100 - time_ps($realtime)) / 1000.0, label);
+          expected = sample < ready_fall || sample >= ready_rise;
+          if (rec_ready !== expected && !wrong) begin
+            fail($sformatf("%s: rec_ready %b at the fabric edge %0d ps after the pins fell, falls at %0d and rises at %0d expected",
+                           label, rec_ready, sample - fall, ready_fall - fall, ready_rise - fall));
+            wrong = 1;
+          end
+          if (sample == ready_fall) begin
+            page = phase_pages[rand_below(phase_pages.size())];
+            offered_at = accepted_beats;
+            send_access(page, rand_below(2), page_tier[page]);
+            flush();
+          end
+          sample += FABRIC_STEP_PS;
+        end
+      end
+    join
+    if (fabric) beats_at_fabric_reset = accepted_beats;
+
+    // first beat after the reset
+    sample = ready_rise + FABRIC_STEP_PS;
+    while (accepted_beats == offered_at && time_ps($realtime) < sample + 4000) @(posedge clk_fabric);
+    if (accepted_beats != offered_at + 1 || time_ps(last_accept_time) != sample)
+      fail($sformatf("%s: first beat after the reset taken %0d ps after the pins rose, %0d expected",
+                     label, time_ps(last_accept_time) - rise, sample - rise));
+  endtask
+
+  // registers set away from their reset values and a read response held
+  // at the descriptor port. the record FIFO takes beats until one more than
+  // a multiple of 16 has passed since the last fabric reset, so that a
+  // write pointer which that reset cleared would need the full 15 steps to
+  // come round
+  task automatic phase_setup(string label);
+    ready_low = 1;
+    write_reg(LIFETIME, 32'(9 + rand_below(200)));
+    write_reg(DEBUG_INDEX, 32'(rand_below(ENTRIES)));
+    push_slot(read_slot(LIFETIME));
+    flush();
+    repeat (int'((17 - (accepted_beats + beats.size() - beats_at_fabric_reset) % 16) % 16)) beats.push_back({empty_slot(), empty_slot()});
+    drain();
+    for (int cycles = 0; cycles < 200 && desc_valid !== 1'b1; cycles++) @(posedge clk_core);
+    wait_core(16);
+    if (desc_valid !== 1'b1 || desc_data[63:62] != 2'd3 || desc_data[39:32] != LIFETIME)
+      fail($sformatf("%s: no LIFETIME response held at the descriptor port", label));
+  endtask
+
+  function automatic void compare_reg(string label, bit [7:0] address, bit [31:0] value);
+    bit [31:0] expected;
+    bit [31:0] mask;
+    model.reg_expect(address, expected, mask);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("%s: register %h reads %h, model %h (mask %h)", label, address, value, expected, mask));
+  endfunction
+
+  // after a core reset the held response is gone and the registers read
+  // their reset values; after a fabric reset alone the response is still
+  // held and the registers read as before
+  localparam bit [7:0] FIRST_READS[4] = '{STATUS, CTRL, LIFETIME, DEBUG_INDEX};
+
+  task automatic phase_results(pins_t pins, string label);
+    bit [31:0] value;
+    bit [31:0] expected;
+    bit [31:0] mask;
+    bit [31:0] status;
+    int tries;
+    int busy;
+    // held response
+    model.reg_expect(LIFETIME, expected, mask);
+    ready_low = 0;
+    if (pins == PINS_FABRIC) begin
+      take_response(LIFETIME, value);
+      if (value != expected) fail($sformatf("%s: LIFETIME response held over the reset reads %h, %h expected", label, value, expected));
+    end
+
+    // first reads after the reset
+    foreach (FIRST_READS[k]) push_slot(read_slot(FIRST_READS[k]));
+    flush();
+    foreach (FIRST_READS[k]) begin
+      take_response(FIRST_READS[k], value);
+      if (k == 0 && !value[0]) fail($sformatf("%s: first read response came before STATUS.READY", label));
+      compare_reg(label, FIRST_READS[k], value);
+    end
+
+    // IDLE at rest
+    // no walk starts while HOLD is set, so once IDLE has risen every read
+    // finds it set. the reads are spread by zero to two extra fabric edges,
+    // so that a flag which toggles from cycle to cycle cannot read 1 at each
+    set_ctrl(1, 1);
+    tries = 0;
+    do begin
+      read_reg(STATUS, status);
+      tries++;
+    end while (!status[1] && tries < 32);
+    if (!status[1]) fail($sformatf("%s: STATUS.IDLE did not rise with HOLD set", label));
+    for (int k = 0; k < 8; k++) begin
+      push_slot(read_slot(STATUS));
+      flush();
+      drain();
+      repeat (k % 3) @(posedge clk_fabric);
+    end
+    busy = 0;
+    for (int k = 0; k < 8; k++) begin
+      take_response(STATUS, status);
+      if (!status[1]) busy++;
+      compare_status(label, status);
+    end
+    if (busy > 0) fail($sformatf("%s: STATUS.IDLE read 0 in %0d of 8 reads at rest with HOLD set", label, busy));
+
+    // counters and queue registers at rest
+    push_slot(read_slot(EPOCH));
+    for (int k = 0; k < 8; k++) push_slot(read_slot(ACCESSES + 8'(4 * k)));
+    for (int q = 0; q < QUEUES; q++) push_slot(read_slot(QUEUE0 + 8'(4 * q)));
+    flush();
+    take_response(EPOCH, value);
+    compare_reg(label, EPOCH, value);
+    for (int k = 0; k < 8; k++) begin
+      take_response(ACCESSES + 8'(4 * k), value);
+      compare_reg(label, ACCESSES + 8'(4 * k), value);
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      take_response(QUEUE0 + 8'(4 * q), value);
+      compare_reg(label, QUEUE0 + 8'(4 * q), value);
+    end
+  endtask
+
+  task automatic reset_phases_of(pins_t pins, string name);
+    bit classes[longint];
+    int done;
+    take_grids();
+    phase_classes(pins, classes);
+    done = 0;
+    while (classes.size() > 0) begin
+      longint rise;
+      longint class_ps;
+      string label;
+      phase_setup(name);
+      rise = next_release(pins, classes);
+      class_ps = phase_class(pins, rise);
+      classes.delete(class_ps);
+      label = $sformatf("%s released in class %0d ps", name, class_ps);
+      phase_release(pins, rise, label);
+      phase_results(pins, label);
+      done++;
+    end
+    $display("%s: %0d releases, one in each phase class", name, done);
+    check_exact(name);
+  endtask
+
+  task automatic test_reset_phases();
+    if (phase_pages.size() == 0) begin
+      for (int k = 0; k < 4; k++) begin
+        bit [39:0] page;
+        page = random_page();
+        phase_pages.push_back(page);
+        page_known[page] = 1;
+        page_tier[page] = rand_below(2);
+        touched_word[word_of(page)] = 1;
+      end
+    end
+    set_ctrl(1, 1);
+    drain();
+    $display("subtest core reset released at every phase");
+    reset_phases_of(PINS_CORE, "core reset");
+    $display("subtest fabric reset released at every phase");
+    reset_phases_of(PINS_FABRIC, "fabric reset");
+    $display("subtest both resets released at every phase");
+    reset_phases_of(PINS_BOTH, "both resets");
   endtask
 
   // design review cases
@@ -3371,6 +3707,8 @@ module hmu_tb;
     end
   end
 
+  // the resets run also steps the releases over every phase, which
+  // +test=reset_phases runs alone
   initial begin
     wait (test_started);
     if (test_name == "resets") begin
@@ -3413,6 +3751,15 @@ module hmu_tb;
 
   initial begin
     wait (test_started);
+    if (test_name == "reset_phases") begin
+      power_up();
+      test_reset_phases();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (test_name == "drop_flag") begin
       test_drop_flag();
       test_done = 1;
@@ -3427,7 +3774,8 @@ module hmu_tb;
     $display("test %s seed %0d core phase %0.2f ns fabric phase %0.2f ns", test_name, seed, core_phase, fabric_phase);
     test_started = 1;
     if (!(test_name inside {"workload", "full_table", "miss_heavy", "one_bank", "registers", "backpressure", "expiry",
-                            "resets", "review_lists", "review_epochs", "review_exact", "review_throughput", "drop_flag"}))
+                            "resets", "review_lists", "review_epochs", "review_exact", "review_throughput", "drop_flag",
+                            "reset_phases"}))
       fail($sformatf("unknown test %s", test_name));
     else begin
       wait (test_done);
