@@ -717,8 +717,23 @@ the fewest whole core periods that reach 20 ns (16 at 1.25 ns, and 18 at
 each quarter of the fabric period in turn. A delay worked out at run time
 that would lie in the past ends the run with BENCH FAIL and its reason.
 
+The ``resets`` run ends by releasing each reset, alone and together, once
+in every phase that the two clocks can take at the period under test. A
+phase is the distance from the first edge of one clock after the pin
+changes to the next edge of the other, so there are 125 for the core reset,
+139 for the fabric reset and 264 for both at 1.111 ns (run as 1.112 ns),
+and 4, 5 and 9 at 1.25 ns. Each reset is exactly 20 ns long and released in
+the middle of the gap between two edges, with the record FIFO one beat past
+a multiple of 16 since the last fabric reset. After each release the bench
+checks the edges at which ``rec_ready`` falls and rises, that a beat offered
+while it is low is taken at the first edge after it rises, that a read
+response held at the descriptor port is dropped by a core reset and kept
+through a fabric reset alone, the registers against the model, and that
+STATUS.IDLE reads 1 at rest with HOLD and SELECT set.
+
 One mutant of the sign-off mutant check changes nothing at the ports in a
-simulation without metastability, and is kept as a survivor:
+simulation without metastability, and a second changes nothing at 1.111 ns
+with resets of the minimum length. Both are kept as survivors:
 
 - The relink FIFO's empty flag without its staged pushes (``staged_push ==
   '0`` taken as true in ``hmu_relink_fifo``). The flag feeds only
@@ -728,3 +743,14 @@ simulation without metastability, and is kept as a survivor:
   write therefore stands in its bank's write queue, either as a new entry or
   merged into one that is not leaving, so the table unit is not idle
   either, and STATUS.IDLE reads the same in every cycle.
+- The core reset flag's synchronizer into the fabric domain with its
+  second stage stuck at 1 (``u_ingress.u_core_reset_flag_sync``). A fabric
+  reset alone then clears the write pointer of the record FIFO, and the
+  core side steps its read pointer round to it, at most 15 core cycles,
+  before it ends its hold. The step begins some 7 ns after ``rst_fabric_n``
+  falls, so at 1.111 ns it ends within a reset of 20 ns, before the hold
+  could end, and ``rec_ready`` rises at its usual edge. At 1.25 ns the step
+  outlasts the reset in some phases and the ``resets`` run catches it. In
+  the bench the fault first shows at 1.111 ns with a reset of 18.5 ns,
+  shorter than the minimum. The planted fault of the same kind
+  (``fault_core_reset_seen``) is listed for the 800 MHz configuration only.

@@ -108,3 +108,15 @@ fails = "bench:run/test=registers,seed=5"
 [[fault]]
 patch = "tests/cases/fault_drop_never_cleared.patch"
 fails = "bench:run/test=registers,seed=5"
+
+# walk_start inverted from its reset value on, so that walks start at
+# rest and STATUS.IDLE toggles
+[[fault]]
+patch = "tests/cases/fault_walk_start_reset.patch"
+fails = "bench:run/test=resets,seed=8"
+
+# the core reset flag taken as always set, so that a fabric reset alone
+# clears the FIFO write pointer and the hold ends late
+[[fault]]
+patch = "tests/cases/fault_core_reset_seen.patch"
+fails = "bench:run/test=resets,seed=8"

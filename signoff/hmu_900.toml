@@ -110,3 +110,14 @@ fails = "bench:run/test=registers,seed=5"
 [[fault]]
 patch = "tests/cases/fault_drop_never_cleared.patch"
 fails = "bench:run/test=registers,seed=5"
+
+# walk_start inverted from its reset value on, so that walks start at
+# rest and STATUS.IDLE toggles
+[[fault]]
+patch = "tests/cases/fault_walk_start_reset.patch"
+fails = "bench:run/test=resets,seed=8"
+
+# the core reset flag taken as always set (fault_core_reset_seen.patch) is
+# not listed here: at 1.111 ns the read pointer's longest flush ends within a
+# reset of the minimum length, so no port shows it (the specification's
+# section Verification); the 800 MHz configuration lists it
