@@ -5,16 +5,17 @@ The HMU is one hardened block with eight SRAM macros inside. The controller
 top places it as a macro, feeds it the core clock at the southwest corner
 from the controller's spine, and joins its supply at the M9 pins.
 
-Measured figures in this document come from the layout of release 2.0,
-built from the flow inputs of commit 4af494d, except where a table or
-sentence names another release. They are taken from two sources, and each
-table names its source and corner. The first is the 2.0 layout, read-back
-of its views (``make views_readback``), which times the block and its
-timing models at both grades. The second is the sign-off run of
-configuration ``hmu_900`` or ``hmu`` on the 2.0 layout. Figures of
-release 1.4 and earlier stand under the changes of each release, for
-comparison. A few figures were not measured again on the 2.0 layout, and
-the text names the release that they come from.
+Measured figures in this document come from the layout of release 2.1,
+a new layout of the RTL of commit 9f7188a whose views were released at
+commit 0b6c78c, except where a table or sentence names another release.
+They are taken from two sources, and each table names its source and
+corner. The first is the 2.1 layout, read-back of its views (``make
+views_readback``), which times the block and its timing models at both
+grades. The second is the sign-off run of configuration ``hmu_900`` or
+``hmu`` on the 2.1 layout. Figures of release 2.0 and earlier stand under
+the changes of each release, for comparison. A few figures were not
+measured again on the 2.1 layout, and the text names the release that
+they come from.
 
 Speed grades
 ------------
@@ -53,28 +54,29 @@ constraints of the functional mode come once for each grade:
      - ``hmu_shift_slow.sdc``, ``hmu_shift_fast.sdc``
 
 The two functional files of one corner differ in the period of
-``clk_core`` and in their comments, as on the 2.0 layout. They name the
+``clk_core`` and in their comments, as on the 2.1 layout. They name the
 same reference registers, since the block has one clock tree. The timing
 models are written from the 900 MHz functional constraints, and their arcs
-do not depend on the core period. Models written at 1.111 ns and at
-1.25 ns from a trial layout of release 2.0 were the same line for line,
-and this comparison was not repeated on the 2.0 layout. The top therefore
-times the 800 MHz grade with the same models and the 800 MHz constraints.
-On the 2.0 layout the setup slack through the slow model at ``desc_ready``,
-``desc_valid`` and ``desc_data`` is 139.0 ps larger at 800 MHz than at
-900 MHz, which is the difference of the periods, and every other port
-slack through the models is the same at both grades (the 2.0 layout,
-read-back of its views, ``make views_readback``).
+do not depend on the core period. Models written at 1.25 ns from the 2.1
+layout equal those written at 1.111 ns line for line, at both corners.
+The top therefore times the 800 MHz grade with the same models and the
+800 MHz constraints. On the 2.1 layout the setup slack through the slow
+model at ``desc_ready``, ``desc_valid`` and ``desc_data`` is 139.0 ps
+larger at 800 MHz than at 900 MHz, which is the difference of the
+periods, and every other port slack through the models is the same at
+both grades (the 2.1 layout, read-back of its views, ``make
+views_readback``).
 
 The port budgets count from the clock's arrival at a register near the
 mean arrival of the block's registers. Of the core period the top takes
 560 ps for the descriptor outputs and 38 ps of setup uncertainty, which
 leaves the block 513 ps from that arrival to the ``desc_valid`` and
-``desc_data`` pins at 900 MHz, and 652 ps at 800 MHz. On the 2.0 layout
-the slow model takes 340.7 ps of it, at ``desc_data[38]``, which leaves
-172.3 ps at 900 MHz and 311.3 ps at 800 MHz (the 2.0 layout, read-back of
-its views, ``make views_readback``). Release 1.3 took 344.6 ps on the same
-paths (652 ps less its 307.4 ps of slack).
+``desc_data`` pins at 900 MHz, and 652 ps at 800 MHz. On the 2.1 layout
+the slow model takes 341.1 ps of it, at ``desc_data[9]``, which leaves
+171.9 ps at 900 MHz and 310.9 ps at 800 MHz (the 2.1 layout, read-back of
+its views, ``make views_readback``). Release 2.0 took 340.7 ps, and
+release 1.3 344.6 ps on the same paths (652 ps less its 307.4 ps of
+slack).
 
 The controller's own side of the descriptor stream has the 560 ps from the
 same arrival, so its 900 MHz budget rests on the insertion of
@@ -90,32 +92,102 @@ the same at both grades:
      - source
    * - mean arrival at the registers, with the derates and a
        BUFx4_ASAP7_75t_R at the pin
-     - 267.2 ps
-     - 170.7 ps
-     - the 2.0 layout, read-back of its views (``make views_readback``)
+     - 267.3 ps
+     - 170.8 ps
+     - the 2.1 layout, read-back of its views (``make views_readback``)
    * - arrival at the reference register, early to late
-     - 231.0 to 303.5 ps
-     - 149.6 to 191.8 ps
-     - the 2.0 layout, read-back of its views (``make views_readback``)
+     - 231.4 to 303.3 ps
+     - 149.3 to 192.2 ps
+     - the 2.1 layout, read-back of its views (``make views_readback``)
    * - clock tree path of the timing model, min to max
-     - 231.2 to 291.6 ps
-     - 149.2 to 193.1 ps
-     - the 2.0 layout, read-back of its views (``make views_readback``)
+     - 231.3 to 292.0 ps
+     - 149.4 to 193.4 ps
+     - the 2.1 layout, read-back of its views (``make views_readback``)
+   * - mean arrival at the registers
+     - 267.4 ps
+     - 170.8 ps
+     - sign-off runs of configurations ``hmu_900`` and ``hmu`` on the
+       2.1 layout
    * - mean arrival at the registers
      - 267.3 ps
      - 170.7 ps
-     - sign-off runs of configurations ``hmu_900`` and ``hmu`` on the
-       2.0 layout
-   * - mean arrival at the registers
-     - 272.5 ps
-     - 174.0 ps
-     - sign-off of release 1.3, for comparison
+     - sign-off runs of release 2.0, for comparison
 
 The controller's registers that exchange descriptors with the block are
 balanced against the mean arrival at both grades. The 139 ps that the
 shorter period takes come off the block's share alone, from 652 to 513 ps,
 and the controller keeps its 560 ps. Port slacks at both grades are under
 Port timing.
+
+Changes from release 2.0 to release 2.1
+---------------------------------------
+
+Release 2.1 is a new layout of the RTL of release 2.0 (commit 9f7188a),
+signed off in the same two configurations, ``hmu_900`` and ``hmu``
+(section Speed grades). Its clock tree drives each of the eight macros
+through a BUFx12 in place of a BUFx8. For the controller top:
+
+* The abstract of release 2.1 equals that of release 2.0 line for line.
+  The outline, the 235 pins, the keep-out and the M9 straps are
+  unchanged.
+* The function, the registers, the ports, the port budgets, the names of
+  the hand-off files, the resets and the scan chains' lengths are those of
+  release 2.0.
+* The layout is new. The cells, the clock tree, the routing and the hold
+  buffers differ from release 2.0. In the flow's final report of the 2.0
+  layout the BUFx8 at each macro read 50.4 to 53.9 ps of slew at its
+  output at SS, over the 50 ps limit. On the 2.1 layout the BUFx12
+  outputs read 38.2 to 40.7 ps and the macro clock pins 30.3 to 34.8 ps,
+  and the report lists no slew violator. The worst slew over every clock
+  pin, the drivers' outputs included, is 46.8 ps in the project's clock
+  tree check.
+* Both timing models are re-released, and the top has to read the 2.1
+  models, since its tree and hold checks rest on their clock paths and
+  arcs. The models of release 2.0 do not describe the 2.1 layout. The
+  GDS, the netlists, the parasitics and the hand-off constraints are
+  written from the 2.1 layout too, and the top takes the views as one set.
+* The macros are clocked some 5 ps earlier. The registers' mean arrival
+  moved by 0.1 ps, so the top's balance against it stands. The means
+  come from the sign-off runs of configurations ``hmu_900`` and ``hmu``
+  on the 2.1 layout, and the macro and sink figures from the project's
+  clock tree check on that layout, at SS with the late derate:
+
+  ====================  ===========  ===========
+  figure                release 2.0  release 2.1
+  ====================  ===========  ===========
+  clk_core mean, SS     267.3 ps     267.4 ps
+  clk_core mean, FF     170.7 ps     170.8 ps
+  clk_fabric, SS        119.1 ps     119.0 ps
+  clk_fabric, FF        71.6 ps      71.6 ps
+  earliest macro        270.6 ps     265.6 ps
+  slowest sink          323.7 ps     323.8 ps
+  macro to register     53.1 ps      58.2 ps
+  ====================  ===========  ===========
+
+* The least hold slack through the fast model at any port is 11.8 ps in
+  functional mode, at ``rec_data`` and ``desc_data`` alike and at both
+  grades, and 12.9 ps at ``scan_in[15:12]`` in shift mode (release 2.0:
+  11.0 ps at ``rec_data`` and 12.4 ps). The least setup slack through the
+  slow model is 157.0 ps at ``desc_ready`` at 900 MHz and 171.0 ps at
+  ``rec_valid`` at 800 MHz (release 2.0: 157.1 and 170.3 ps). Of the
+  513 ps that the descriptor outputs have at 900 MHz the slow model takes
+  341.1 ps and leaves 171.9 ps (release 2.0: 340.7 and 172.3 ps). All 21
+  items of the port table pass, and the hand-off constraints give the
+  working constraints' slack to 0.00 ps.
+  These figures come from the 2.1 layout, read-back of its views (``make
+  views_readback``).
+* At ``scan_en`` the slow model asks for 749.37 ps of setup and the fast
+  model for 49.05 ps of hold against ``clk_core``, at 20 ps transitions
+  (release 2.0: 763.1 and 57.2 ps). Both stay within the 10 ns shift
+  clock (section Scan).
+* Both configurations pass sign-off on the 2.1 layout, ``hmu_900`` and
+  ``hmu`` each with 30 checks passed and four not applicable. The worst
+  setup slack at SS is 25.2 ps at 900 MHz and 164.2 ps at 800 MHz, and the
+  worst hold slack at FF is 4.5 ps at both grades (release 2.0: 23.6,
+  162.6 and 4.2 ps). The standard cells take 7.08 mW at 900 MHz and
+  6.30 mW at 800 MHz in the workload run (release 2.0: 7.07 and 6.29 mW).
+  The block's static IR drop at 900 MHz is again 0.80% on VDD and 0.88% on
+  VSS, so the top's grid keeps 1.20% and 1.12% (section Power).
 
 Changes from release 1.4 to release 2.0
 ---------------------------------------
@@ -427,7 +499,7 @@ M9       1.6          16.2        vertical    supply pins
 =======  ===========  ==========  ==========  =====================
 
 The specification's limit on static IR drop is 2% per rail, for the top's
-grid and the block together. The sign-off runs on the 2.0 layout measured
+grid and the block together. The sign-off runs on the 2.1 layout measured
 the block's own static drop from ideal sources at its M9 pin shapes. The
 block draws more at 900 MHz, so the top's grid has what that grade leaves:
 
@@ -443,14 +515,15 @@ block draws more at 900 MHz, so the top's grid has what that grade leaves:
      - 0.76% (5.34 mV)
      - 1.20%
    * - VSS
-     - 0.88% (6.17 mV)
+     - 0.88% (6.18 mV)
      - 0.84% (5.88 mV)
      - 1.12%
 
 The drop is taken at the typical corner's 0.7 V, with each macro at its
 stated 3 mW when enabled, so it is an estimate. The worst point is at the
 link macro ``u_link_ram2``, beside the column pair, at both grades. In
-release 1.3 the block's drop was 0.76% on VDD and 0.84% on VSS at 800 MHz.
+release 2.0 the block's drop was 0.80% on VDD and 0.88% on VSS at
+900 MHz, and in release 1.3 0.76% and 0.84% at 800 MHz.
 
 The same runs give the block's power in the testbench's workload run at
 the typical corner. The macros' share holds the stated 3 mW of each macro
@@ -459,9 +532,12 @@ while it is enabled, and the standard cells take the rest:
 ==========  ==========  ==========  ==============
 grade       total       macros      standard cells
 ==========  ==========  ==========  ==============
-900 MHz     51.58 mW    44.52 mW    7.07 mW
-800 MHz     48.65 mW    42.36 mW    6.29 mW
+900 MHz     51.59 mW    44.52 mW    7.08 mW
+800 MHz     48.66 mW    42.36 mW    6.30 mW
 ==========  ==========  ==========  ==============
+
+In release 2.0 the standard cells took 7.07 mW at 900 MHz and 6.29 mW at
+800 MHz.
 
 Clocks
 ------
@@ -488,45 +564,53 @@ and the skew to 80 ps. The top balances the registers that exchange data
 with the block against the block's mean arrival, because the port budgets
 count from it. The arrivals below are the mean over the block's registers
 from the clock pin, with the derates and with a BUFx4_ASAP7_75t_R driving
-the pin, as the sign-off runs on the 2.0 layout measured them at both
+the pin, as the sign-off runs on the 2.1 layout measured them at both
 grades:
 
 ==============  =========  =========  =========
 clock           SS         TT         FF
 ==============  =========  =========  =========
-``clk_core``    267.3 ps   205.7 ps   170.7 ps
-``clk_fabric``  119.1 ps   88.2 ps    71.6 ps
+``clk_core``    267.4 ps   205.8 ps   170.8 ps
+``clk_fabric``  119.0 ps   88.2 ps    71.6 ps
 ==============  =========  =========  =========
 
-In release 1.3 these were 272.5, 209.6 and 174.0 ps for ``clk_core`` and
-122.1, 90.4 and 73.2 ps for ``clk_fabric``.
+In release 2.0 these were 267.3, 205.7 and 170.7 ps for ``clk_core`` and
+119.1, 88.2 and 71.6 ps for ``clk_fabric``, and in release 1.3 272.5,
+209.6 and 174.0 ps and 122.1, 90.4 and 73.2 ps.
 
-The sign-off runs on the 2.0 layout measured 45.9 ps of skew among the
+The sign-off runs on the 2.1 layout measured 46.2 ps of skew among the
 registers at both grades, and the project's clock tree check on that
-layout 323.7 ps of insertion at the slowest ``clk_core`` sink with the
-late derate at SS (release 1.3: 45.5 and 331.9 ps). The eight macros are
+layout 323.8 ps of insertion at the slowest ``clk_core`` sink with the
+late derate at SS (release 2.0: 45.9 and 323.7 ps). The eight macros are
 clocked ahead of the registers' mean on purpose, which takes part of
 their 50 ps input hold time off the data paths. The clock tree stage aims
-at 38 ps, and the clock tree check reads the macros 13 to 31 ps ahead of
-the registers' mean. From the earliest macro to the latest register the
-spread is 53.1 ps (release 1.3: 58.9 ps).
+at 38 ps, and the clock tree check reads the macros 18 to 36 ps ahead of
+the registers' mean (release 2.0: 13 to 31 ps). The BUFx12 that drives
+each macro's clock pin brings the macros some 5 ps earlier than the BUFx8
+of release 2.0 did. From the earliest macro, at 265.6 ps, to the latest
+register the spread is 58.2 ps, within the specification's 80 ps
+(release 2.0: 53.1 ps).
+The same check reads ``clk_fabric`` at 128.4 to 142.4 ps at its sinks, a
+skew of 14.0 ps.
 
 The timing models give the top's clock tree builder the block's clock
-tree paths without the derates, read from the 2.0 models at a rising edge
-with 20 ps at the pin (the 2.0 layout, read-back of its views, ``make
+tree paths without the derates, read from the 2.1 models at a rising edge
+with 20 ps at the pin (the 2.1 layout, read-back of its views, ``make
 views_readback``):
 
 ==============  ==================  ==================
 clock           SS, min to max      FF, min to max
 ==============  ==================  ==================
-``clk_core``    231.2 to 291.6 ps   149.2 to 193.1 ps
-``clk_fabric``  101.5 to 120.3 ps   62.3 to 74.8 ps
+``clk_core``    231.3 to 292.0 ps   149.4 to 193.4 ps
+``clk_fabric``  101.5 to 120.4 ps   62.3 to 74.9 ps
 ==============  ==================  ==================
 
-In releases 1.3 and 1.4 these were 239.0 to 300.0 ps and 151.0 to 200.6 ps
-for ``clk_core`` and 103.3 to 124.0 ps and 63.3 to 77.4 ps for
-``clk_fabric``, and in release 1.2 242.5 to 301.8 ps and 155.2 to 197.7 ps
-for ``clk_core`` and 128.4 to 145.8 ps and 80.9 to 90.5 ps for
+In release 2.0 these were 231.2 to 291.6 ps and 149.2 to 193.1 ps for
+``clk_core`` and 101.5 to 120.3 ps and 62.3 to 74.8 ps for
+``clk_fabric``, in releases 1.3 and 1.4 239.0 to 300.0 ps and 151.0 to
+200.6 ps for ``clk_core`` and 103.3 to 124.0 ps and 63.3 to 77.4 ps for
+``clk_fabric``, and in release 1.2 242.5 to 301.8 ps and 155.2 to
+197.7 ps for ``clk_core`` and 128.4 to 145.8 ps and 80.9 to 90.5 ps for
 ``clk_fabric``.
 
 Port timing
@@ -553,7 +637,7 @@ sits across the controller, which the 560 ps output budget allows for.
 The slacks below are what the block leaves at each port within these
 budgets, timed by the router on the routed database with the sign-off
 extraction, worst of each group, in the functional mode at 900 MHz and in
-shift mode (the 2.0 layout, read-back of its views, ``make
+shift mode (the 2.1 layout, read-back of its views, ``make
 views_readback``). At 800 MHz the setup slacks of ``desc_ready``,
 ``desc_valid`` and ``desc_data`` are 139.0 ps larger, in the block and
 through the model, and every other figure is the same.
@@ -575,12 +659,12 @@ Functional mode at 900 MHz:
 ports                          setup, SS   hold, FF  setup, SS   hold, FF
                                block       block     model       model
 =============================  ==========  ========  ==========  ========
-``rec_data``                   277.0 ps    11.3 ps   277.2 ps    11.0 ps
-``rec_valid``                  170.1 ps    33.3 ps   170.3 ps    33.0 ps
-``rec_ready``                  371.8 ps    36.0 ps   354.7 ps    31.4 ps
-``desc_ready``                 156.9 ps    14.4 ps   157.1 ps    14.2 ps
-``desc_valid``                 298.1 ps    34.5 ps   222.5 ps    20.5 ps
-``desc_data``                  230.5 ps    26.5 ps   172.3 ps    12.5 ps
+``rec_data``                   276.1 ps    12.0 ps   276.3 ps    11.8 ps
+``rec_valid``                  170.7 ps    33.4 ps   171.0 ps    33.2 ps
+``rec_ready``                  364.2 ps    36.0 ps   354.7 ps    31.5 ps
+``desc_ready``                 156.9 ps    14.7 ps   157.0 ps    14.5 ps
+``desc_valid``                 245.9 ps    46.6 ps   223.7 ps    19.5 ps
+``desc_data``                  193.8 ps    38.9 ps   171.9 ps    11.8 ps
 =============================  ==========  ========  ==========  ========
 
 Shift mode (setup against the 10 ns shift clock):
@@ -589,26 +673,28 @@ Shift mode (setup against the 10 ns shift clock):
 ports                          setup, SS   hold, FF  setup, SS   hold, FF
                                block       block     model       model
 =============================  ==========  ========  ==========  ========
-``scan_in[11:0]``              6,633.8 ps  12.7 ps   6,633.9 ps  13.5 ps
-``scan_out[11:0]``             6,466.3 ps  41.6 ps   6,442.2 ps  27.1 ps
-``scan_in[15:12]``             6,770.1 ps  11.8 ps   6,769.6 ps  12.4 ps
-``scan_out[15:12]``            6,637.4 ps  82.9 ps   6,627.3 ps  77.3 ps
+``scan_in[11:0]``              6,633.1 ps  16.6 ps   6,631.3 ps  17.4 ps
+``scan_out[11:0]``             6,464.2 ps  40.9 ps   6,440.3 ps  27.2 ps
+``scan_in[15:12]``             6,778.2 ps  12.3 ps   6,777.0 ps  12.9 ps
+``scan_out[15:12]``            6,640.3 ps  84.9 ps   6,630.1 ps  79.2 ps
 =============================  ==========  ========  ==========  ========
 
-In releases 1.3 and 1.4 the least hold slack through the fast model was
-10.4 ps at ``scan_in[11:0]`` and 11.4 ps at ``rec_data``, in release 1.2
-13.1 ps at ``scan_in[15:12]`` and 13.3 ps at ``desc_valid``, and in
-release 1.1 5.9 ps at ``desc_data``.
+In release 2.0 the least hold slack through the fast model was 11.0 ps
+at ``rec_data`` and 12.4 ps at ``scan_in[15:12]``. In releases 1.3 and
+1.4 it was 10.4 ps at ``scan_in[11:0]`` and 11.4 ps at ``rec_data``, in
+release 1.2 13.1 ps at ``scan_in[15:12]`` and 13.3 ps at ``desc_valid``,
+and in release 1.1 5.9 ps at ``desc_data``.
 
 The sign-off timer, with the working constraints, reads the block's worst
-setup slack at SS as 23.6 ps at 900 MHz and 162.6 ps at 800 MHz, and its
-worst hold slack at FF as 4.2 ps at both grades (sign-off runs of
-configurations ``hmu_900`` and ``hmu`` on the 2.0 layout). Release 1.3
-read 24.7 and 2.7 ps at 800 MHz. Flat timing at the top can take 4 to
-6 ps of hold inside a block. That figure is release 1.3's and was not
-measured again on the 2.0 layout. Every port keeps more than 10 ps
-through the fast model. In functional mode the scan ports are bounded to
-1 ns and have no hold check.
+setup slack at SS as 25.2 ps at 900 MHz and 164.2 ps at 800 MHz, and
+its worst hold slack at FF as 4.5 ps at both grades (sign-off runs of
+configurations ``hmu_900`` and ``hmu`` on the 2.1 layout). Release 2.0
+read 23.6 ps at 900 MHz, 162.6 ps at 800 MHz and 4.2 ps, and release 1.3
+24.7 and 2.7 ps at 800 MHz. Flat timing at the top can take 4 to 6 ps of
+hold inside a block. That figure is release 1.3's and was not measured
+again on the 2.0 or 2.1 layout. Every port keeps more than 10 ps through
+the fast model. In functional mode the scan ports are bounded to 1 ns and
+have no hold check.
 
 Port targets at both grades
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -639,33 +725,34 @@ ports as they are. The reset pins have no arcs in the models and stand
 outside the targets (section Resets).
 
 Least slack of each group through the models, with the hand-off
-constraints of each grade (the 2.0 layout, read-back of its views,
+constraints of each grade (the 2.1 layout, read-back of its views,
 ``make views_readback``):
 
 =============================  ===============  ===============  ==========
 ports                          setup, SS        setup, SS        hold, FF
                                900 MHz          800 MHz          both
 =============================  ===============  ===============  ==========
-``rec_data``                   277.2 ps         277.2 ps         11.0 ps
-``rec_valid``                  170.3 ps         170.3 ps         33.0 ps
-``rec_ready``                  354.7 ps         354.7 ps         31.4 ps
-``desc_ready``                 157.1 ps         296.1 ps         14.2 ps
-``desc_valid``                 222.5 ps         361.5 ps         20.5 ps
-``desc_data``                  172.3 ps         311.3 ps         12.5 ps
-``scan_in[11:0]``, shift       6,633.9 ps       6,633.9 ps       13.5 ps
-``scan_out[11:0]``, shift      6,442.2 ps       6,442.2 ps       27.1 ps
-``scan_in[15:12]``, shift      6,769.6 ps       6,769.6 ps       12.4 ps
-``scan_out[15:12]``, shift     6,627.3 ps       6,627.3 ps       77.3 ps
+``rec_data``                   276.3 ps         276.3 ps         11.8 ps
+``rec_valid``                  171.0 ps         171.0 ps         33.2 ps
+``rec_ready``                  354.7 ps         354.7 ps         31.5 ps
+``desc_ready``                 157.0 ps         296.0 ps         14.5 ps
+``desc_valid``                 223.7 ps         362.7 ps         19.5 ps
+``desc_data``                  171.9 ps         310.9 ps         11.8 ps
+``scan_in[11:0]``, shift       6,631.3 ps       6,631.3 ps       17.4 ps
+``scan_out[11:0]``, shift      6,440.3 ps       6,440.3 ps       27.2 ps
+``scan_in[15:12]``, shift      6,777.0 ps       6,777.0 ps       12.9 ps
+``scan_out[15:12]``, shift     6,630.1 ps       6,630.1 ps       79.2 ps
 =============================  ===============  ===============  ==========
 
-On the 2.0 layout every target was met, and all 21 items of the port
+On the 2.1 layout every target was met, and all 21 items of the port
 table passed. The hand-off constraints gave the working constraints'
 slack to 0.00 ps at all 346 functional port checks of each grade and all
 222 shift port checks, at SS and at FF. The least hold slack through the
-fast model is 11.0 ps at ``rec_data[126]`` in functional mode and 12.4 ps
+fast model is 11.8 ps at ``rec_data[126]`` in functional mode and 12.9 ps
 at ``scan_in[12]`` in shift mode, and the least setup slack through the
-slow model under a target is 157.1 ps at ``desc_ready`` at 900 MHz. At
-800 MHz, where no target applies, it is 170.3 ps at ``rec_valid``.
+slow model under a target is 157.0 ps at ``desc_ready`` at 900 MHz. At
+800 MHz, where no target applies, it is 171.0 ps at ``rec_valid``. On the
+2.0 layout these were 11.0, 12.4, 157.1 and 170.3 ps.
 
 Resets
 ------
@@ -674,26 +761,21 @@ Resets
 must be held low for at least 20 ns while both clocks run, and both must be
 asserted together at power-up.
 
-================================================  ========================
-step                                              time
-================================================  ========================
-core reset reaches the core logic                 6 core and 3 fabric
-                                                  edges, 10.5 ns (about
-                                                  14 ns if every
-                                                  synchronizer takes an
-                                                  extra cycle)
-fabric reset drops ``rec_ready``                  3 fabric edges
-fabric reset stops the core side popping          2 core edges later,
-                                                  5.5 ns in all
-core logic leaves reset after the pin rises       within 3 core edges
-memories cleared, STATUS.READY set                256 core cycles later
-``rec_ready`` rises                               about 6 core and 6
-                                                  fabric edges after the
-                                                  later of the two pins
-================================================  ========================
+=============================================  ======================  =========  =========
+step                                           edges                   800 MHz    900 MHz
+=============================================  ======================  =========  =========
+core reset reaches the core logic              6 core and 3 fabric     10.5 ns    9.7 ns
+the same, each synchronizer an extra cycle     8 core and 4 fabric     14.0 ns    12.9 ns
+fabric reset drops ``rec_ready``               3 fabric                3.0 ns     3.0 ns
+fabric reset stops the core side popping       3 fabric and 2 core     5.5 ns     5.2 ns
+core logic leaves reset after the pin rises    at most 3 core          3.8 ns     3.3 ns
+memories cleared, STATUS.READY set             256 core after that     320.0 ns   284.4 ns
+``rec_ready`` rises after the later pin        about 6 core and 6      13.5 ns    12.7 ns
+                                               fabric
+=============================================  ======================  =========  =========
 
-The times in ns are those of the 800 MHz grade. The edges are the same at
-900 MHz, where the shorter core period makes each time shorter.
+The times follow from the edges at a core period of 1.25 ns (800 MHz) or
+1.111 ns (900 MHz) and a fabric period of 1.0 ns.
 
 A core reset clears the tables, the queues, the registers, the candidate
 lists and the descriptor output, and empties the record FIFO. A fabric
@@ -713,7 +795,7 @@ Scan is full and muxed-D, in 16 chains: 12 in the core clock domain
 (``scan_in[15:12]`` to ``scan_out[15:12]``). Each chain stays within one
 domain, so no lockup latch is needed. The scan flops have only an inverted
 output, so each chain inverts along its length. The chain lengths of the
-2.0 layout are:
+2.1 layout, the same as in release 2.0, are:
 
 ==========================  ===========  ======
 chains                      domain       flops
@@ -730,11 +812,12 @@ cycles. In releases 1.3 and 1.4 the core chains held 913 or 914 flops.
 ``scan_en`` is 1 while the chains shift and must be 0 in functional mode. It
 selects the scan input of every flop, holds the clock gates open through
 their test inputs and holds the memories disabled, so that shift leaves
-their contents intact. It drives a tree of 625 buffers in the final
-netlist of the 2.0 layout, one leaf for every 30 enable pins. The 2.0
-slow model asks for 763.1 ps of setup and the fast model for 57.2 ps of
-hold against ``clk_core``, with 20 ps transitions at both pins (release
-1.3: 689.5 and 45.3 ps).
+their contents intact. It drives a tree of 629 buffers in the final
+netlist of the 2.1 layout (625 in release 2.0), one leaf for every 30
+enable pins. The 2.1 slow model asks for 749.37 ps of setup and the fast
+model for 49.05 ps of hold against ``clk_core``, with 20 ps transitions
+at both pins (release 2.0: 763.1 and 57.2 ps, release 1.3: 689.5 and
+45.3 ps).
 ``scan_en`` must therefore change only under the 10 ns shift clock, and
 never within a functional cycle.
 
@@ -829,7 +912,7 @@ core period.
 ``make views_readback`` times the routed block under every hand-off file
 and under the working constraints, in the functional mode at each grade
 and in shift mode, at SS and FF, and fails if any port's setup or hold
-slack differs by more than 1 ps (the 2.0 layout: 0.00 ps at all 346
+slack differs by more than 1 ps (the 2.1 layout: 0.00 ps at all 346
 functional port checks of each grade and all 222 shift port checks, at
 each corner). It fails as well where a timing ran
 at another core period than its grade's, and it times each model in place
@@ -865,16 +948,17 @@ macros' typical-only views and are estimates, at both corners.
 
 Timed in place of the block with the budgets of the hand-off constraints,
 the models reproduce the worst slack of each input group of the block
-within 0.8 ps. The most is at the core scan inputs' hold at FF in shift
-mode, where the fast model reads 13.5 ps against 12.7 ps in the block.
-At the outputs they read up to 75.6 ps less, at the setup of
-``desc_valid`` at SS, for the reasons given under port timing. The least
-hold slack through the fast model is 12.4 ps at ``scan_in[15:12]`` in
-shift mode, and in functional mode 11.0 ps at ``rec_data`` against
-11.3 ps in the block, both timed by the router (the 2.0 layout, read-back
-of its views, ``make views_readback``). In release 1.3 the models
-matched the inputs within 3.4 ps and read up to 54 ps less at the
-outputs.
+within 1.8 ps. The most is at the core scan inputs' setup at SS in
+functional mode, where the slow model reads 934.5 ps against 936.3 ps in
+the block. At the outputs they read up to 39.2 ps less, at the hold of
+``scan_out[11:0]`` at SS in shift mode, for the reasons given under port
+timing. The least hold slack through the fast model is 12.9 ps at
+``scan_in[15:12]`` in shift mode, and in functional mode 11.8 ps at
+``rec_data`` against 12.0 ps in the block, both timed by the router (the
+2.1 layout, read-back of its views, ``make views_readback``). On the 2.0
+layout the models matched the inputs within 0.8 ps and read up to 75.6 ps
+less at the outputs, at the setup of ``desc_valid``, and in release 1.3
+within 3.4 ps and up to 54 ps less.
 
 At the top, with the model in place of the block, the port budgets become
 numbers. Each file's comments give the reference register's early and
