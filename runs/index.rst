@@ -173,3 +173,14 @@ placement overflow before routing and the global-route overflow after it.
      - 0 router violations
      - 0
      - 9,500.7 cells (sign-off), 14,927.9 cells and macros (floorplan check)
+   * - :doc:`2026-12-25-release-2.1`
+     - 034904b (record), 452a929 (figures)
+     - sign-off, both configurations, at 1.111 and 1.25 ns
+     - 47,949
+     - +25.2 (hmu_900), +164.2 (hmu), sign-off
+     - 0.0
+     - +167.7 (flow's final)
+     - +4.5 (sign-off, FF)
+     - 0 router violations
+     - 0
+     - 9,489.4 cells (sign-off), 14,927.9 cells and macros (floorplan check)

@@ -6,13 +6,17 @@ pages in eight frequency queues, halves the counts once per 4,096-cycle
 epoch, and sends promotion and demotion descriptors to the migration DMA. It
 is one flat ASAP7 block with eight SRAM macros, closed at 800 MHz at the SS
 corner (0.63 V, 100 C) with the end-of-life derates of a ten-year part.
-Release 2.0 adds a 900 MHz grade on the same outline and pins, and signs
-the one layout off at 900 and at 800 MHz.
+Release 2.0 added a 900 MHz grade on the same outline and pins, and signs
+the one layout off at 900 and at 800 MHz. Release 2.1 rebuilds that layout
+with stronger macro clock buffers and tests every reset at every phase of
+the two clocks.
 
 ![placed layout, cells coloured by unit](doc/placed.png)
 
 The picture is made by `flow/picture.py` (`make picture`) from the placed
-design of the release 2.0 layout (flow inputs of commit 4af494d): table
+design of the release 2.1 layout (flow inputs of commit 81e4b91), whose
+placement is that of release 2.0 cell for cell, since 2.1 changes the
+flow from the clock tree stage on: table
 banks red, relink unit green, selector yellow, ingress blue, registers,
 egress and epoch purple, spare cells cyan, repair, clock and scan enable
 buffers grey, macros light grey.
@@ -23,6 +27,7 @@ Releases are named by their commit; the history carries no tags.
 
 | release | commit | verdict of its release run on a clean clone | record |
 |---|---|---|---|
+| 2.1 (candidate) | 452a929 | release run not ended when this was written; its record run R1 gave **SIGNOFF PASS** on both configurations (30 passed each) and 13 of 13 own checks | `runs/2026-12-25-release-2.1.rst` |
 | 2.0 | 81ffe1f | **SIGNOFF PASS** on both configurations (`hmu_900` 31 passed, `hmu` 31 passed), all 13 own checks passing | `runs/2026-12-24-release-2.0.rst` |
 | 1.4 | 945c71d | **SIGNOFF PASS** on both configurations (`hmu` 31 passed, `hmu_eco` 32 passed, frozen applicable), all 12 own checks passing | `runs/2026-12-24-release-1.4.rst` |
 | 1.3 | 73b56e2 | **SIGNOFF PASS** (31 passed), all 11 own checks passing | `runs/2026-12-24-release-1.3.rst` |
@@ -30,8 +35,9 @@ Releases are named by their commit; the history carries no tags.
 | 1.1 | d0b4a25 | **SIGNOFF PASS** (31 passed), all 8 own checks passing | `runs/2026-12-23-release-1.1.rst` |
 | 1.0 | 1dc8661 | **SIGNOFF PASS** | `runs/2026-12-23-release.rst` |
 
-Release 2.0 builds one layout, on the outline and pins of release 1.3,
-against the 900 MHz constraints, and signs it off in two configurations:
+Since release 2.0 the project builds one layout, on the outline and pins
+of release 1.3, against the 900 MHz constraints, and signs it off in two
+configurations:
 `signoff/hmu_900.toml` (`clk_core` at 1.111 ns, design description
 `design_900.json`, so its bench and power workload run at 900 MHz) and
 `signoff/hmu.toml` (1.25 ns). The controller is also sold with DDR5-7200
@@ -44,11 +50,11 @@ Makefile gives 1111 to the flow.
 What release 2.0 changes:
 
 - STATUS.DROP of release 1.4 is in the RTL, the reference model, the
-  testbench, the interface and the specification; `tb/` and `model/` are
-  the locked files. The metal-only configuration of release 1.4 has left;
+  testbench, the interface and the specification; `model/` is locked, and
+  `tb/` was locked until release 2.1. The metal-only configuration of release 1.4 has left;
   the tools of a metal-only change (`eco/`, `doc/metal_change.rst`) serve
   any change on the released layout, and `eco/base_digests.txt` holds the
-  2.0 layout's digests.
+  released layout's digests.
 - The RTL was changed for the 900 MHz grade without a change of any latency
   that the ports or registers show (`runs/2026-12-24-grade-900.rst`).
 - The flow sizes first in the repair after the clock tree, places each
@@ -57,45 +63,74 @@ What release 2.0 changes:
 - The hand-off views are re-released from the 2.0 layout; the abstract is
   that of release 1.4 pin for pin, and the constraints come per grade.
 
-Release 2.0 is commit 81ffe1f: its release run on a clean clone with an
-empty HOME gave SIGNOFF PASS on `hmu_900` and on `hmu` for one layout, and
-all 13 own checks passed (61 minutes). The record run before it (R2, `make signoff SIGNOFF_FLAGS=--record`
-at cef7155, figures committed in 81ffe1f) gave SIGNOFF PASS on `hmu_900`
-and `hmu`, 30 checks passed each, and all 13 own checks passing. Figures
-of that run, against release 1.4:
+What release 2.1 changes, on the RTL of commit 9f7188a and the outline
+and pins of release 2.0:
 
-| figure | target | release 1.4 (800 MHz) | release 2.0, `hmu_900` | release 2.0, `hmu` |
+- Each macro's clock buffer is a BUFx12. The BUFx8 of 2.0 read 50.4 to
+  53.9 ps of slew at its own output at SS in the flow's final report,
+  while the own clock check, which then read only input pins, passed. The
+  final report now lists no slew, capacitance or fanout violator in any
+  mode or corner, and gives the clock skew per corner with the derates'
+  share. The own clock check reads every clock pin, outputs included.
+- The testbench's `resets` run releases each reset, alone and together,
+  in every phase of the two clocks at the period under test (528 releases
+  at 1.111 ns, 18 at 1.25 ns) and checks the ports and registers after
+  each. The mutant of `walk_start` that survived at 900 MHz is caught at
+  both periods, and two planted faults were added.
+- The hold buffers' rise in 2.0 was traced to setup repair at global
+  route, not to the macro clock (`runs/2026-12-25-release-2.1.rst`).
+- The hand-off views are re-released from the 2.1 layout. The abstract is
+  that of release 2.0 pin for pin. The integration notes give reset times
+  at both grades.
+
+The record run (R1, `make signoff SIGNOFF_FLAGS=--record` at 034904b,
+figures committed in 452a929) gave SIGNOFF PASS on `hmu_900` and `hmu`,
+30 checks passed each, and all 13 own checks passing. The release run on a clean clone of 452a929 had not ended when
+this status was written, so 2.1 is a candidate until the README names it.
+Figures of R1 against release 2.0:
+
+| figure | target | release 2.0, `hmu_900` | release 2.1, `hmu_900` | release 2.1, `hmu` |
 |---|---|---|---|---|
-| setup, SS with OCV, `func` | met | +24.7 ps | +23.6 ps | +162.6 ps |
-| hold, FF, both modes | met | +2.7 ps | +4.2 ps | +4.2 ps |
-| port hold, fast model / port setup, slow model | >= 10 ps / >= 20 ps at 900 MHz | 11.4 / 24.9 ps | 11.0 / 157.1 ps | 11.0 / 170.3 ps |
+| setup, SS with OCV, `func` | met at both periods | +23.6 ps | +25.2 ps | +164.2 ps |
+| hold, FF, both modes | met, at least +4.2 ps | +4.2 ps | +4.5 ps | +4.5 ps |
+| port hold, fast model / port setup, slow model | >= 10 ps / >= 20 ps at 900 MHz | 11.0 / 157.1 ps | 11.8 / 157.0 ps | 11.8 / 171.0 ps |
 | hand-off constraints against the working ones | within 1 ps | 0.00 ps | 0.00 ps | 0.00 ps |
-| clk_core slowest sink / skew / macro-to-register spread | <= 350 / 80 / 70 ps | see its record | 323.7 / 53.1 / 53.1 ps | same layout |
-| data / clock slew | <= 80 / 50 ps | see its record | 72.8 / 48.0 ps | same layout |
-| static IR drop, worst rail | <= 2% | see its record | 0.88% | 0.84% |
-| standard-cell power, TT workload | <= 7.3 mW at 900 MHz | 6.24 mW | 7.07 mW | 6.29 mW |
-| updates per 1,000 core cycles | >= 990 | 998.8 | 999.3 | 998.9 |
-| buffers added by layout, spares apart | <= 15% of placed cells | 14.9% | 14.6% | same layout |
-| SLVT share | <= 35% | 3.9% | 2.6% | same layout |
-| synthesized cells and macros | <= 14,943 um2 | 14,675.5 um2 | 14,927.9 um2 (53.0%) | same netlist |
-| die, pins | 1.3's | 192.132 x 154.44 um | unchanged, 235 pins as in 1.4 | same layout |
-| coverage, mutants, planted faults | >= 90%, 85/70%, all | 99.8/99.3%, 96.7/100%, 6 of 6 | 99.8/99.6%, 90.0/100%, 6 of 6 | 99.8/99.6%, 96.7/100%, 6 of 6 |
-| placed timing at 1.111 ns | within 5% of the period | n/a | -100.2 ps best (P5), missed | n/a |
+| slew, capacitance, fanout violators in the flow's final report | none | 8 (slew) | none | same layout |
+| clk_core slowest sink / skew / macro-to-register spread, SS | <= 350 / 80 / 70 ps | 323.7 / 53.1 / 53.1 ps | 323.8 / 58.2 / 58.2 ps | same layout |
+| data / clock slew | <= 80 / 50 ps, clock <= 48.0 ps in the own check | 72.8 / 48.0 ps (inputs only) | 75.5 / 46.8 ps (every pin) | same layout |
+| static IR drop, worst rail | <= 2% | 0.88% | 0.88% | 0.84% |
+| standard-cell power, TT workload | <= 7.3 mW at 900 MHz | 7.07 mW | 7.08 mW | 6.30 mW |
+| updates per 1,000 core cycles | >= 990 | 999.3 | 999.3 | 998.9 |
+| buffers added by layout, spares apart | <= 15% of placed cells | 14.6% | 14.6% | same layout |
+| SLVT share | <= 35% | 2.6% | 2.4% | same layout |
+| synthesized cells and macros | <= 14,943 um2 | 14,927.9 um2 | 14,927.9 um2 | same netlist |
+| die, pins | 192.132 x 154.44 um, 235 pins | unchanged | unchanged, no pin move | same layout |
+| coverage / mutants / planted faults | >= 90% / only `staged_push` / 8 of 8 | 99.8%, 90.0%, 6 of 6 | 99.8%, 93.3%, 7 of 7 | 99.8%, 96.7%, 8 of 8 |
+| placed timing at 1.111 ns | within 5% of the period | -100.2 ps best, missed | placement unchanged, missed | n/a |
 
-Open in 2.0, also in `signoff/pending` where it is an item:
+Open in 2.1, also in `signoff/pending` where it is an item:
 
-- Placed timing at 1.111 ns was not brought within 5% of the period (best
-  -100.2 ps, 9.0%; row `placed_timing`). Registers whose loads sit in
-  several banks, the selector's request register and the sequencer's queue
-  numbers, land at either end of the die from one placement to the next.
-  The routed layout meets timing in both configurations.
+- At 1.111 ns the mutant of the core reset flag's synchronizer into the
+  fabric domain (second stage stuck at 1) survives, and its planted fault
+  (`fault_core_reset_seen`) stands in `hmu` only, so `faults` reads 7 of 7
+  at 900 MHz and 8 of 8 at 800 MHz, not 8 of 8 in both. Its only effect
+  is a flush of up to 15 read pointer steps after a fabric reset alone,
+  and at 1.111 ns that flush ends within a reset of the minimum 20 ns; in
+  the bench it first shows with a reset of 18.5 ns. The specification's
+  section Verification argues it as a survivor at that period.
+- Placed timing at 1.111 ns is not within 5% of the period (best -100.2
+  ps, row `placed_timing`). The placement of 2.1 is that of 2.0.
 - A full walk takes 448 to 475 of the 512 cycles of its window in the
   bench, so heavy bank traffic can end a walk before all its steps.
-- At 900 MHz two mutants survive that the same bench catches at 800 MHz
-  (the reset value of `walk_start`, and the core reset flag's synchronizer
-  stage stuck at 1); no own test covers them yet.
+- The bench's twelve runs take 53 s at 1.111 ns on RTL, over the 40 s that
+  the sign-off command advises, and the gate-level check took 1,716 s at
+  900 MHz in R1 (1,168 s in 2.0).
+- Under the project's four-state simulator the relink FIFO's
+  `no_overflow` assertion fires while `scan_en` is high in the `resets`
+  run, as it did before this release; the assertion is not switched off
+  under `scan_en`, and the own assertion check does not run `resets`.
 
-The figures of release 1.4 and earlier stand in their run records and in
+The figures of release 2.0 and earlier stand in their run records and in
 the READMEs of their commits.
 
 ## Earlier releases
@@ -108,12 +143,13 @@ installed:
 
     git clone <repository> lisle-hmu
     cd lisle-hmu
-    git checkout 81ffe1f      # 2.0; 1.4: 945c71d, 1.3: 73b56e2, 1.2: ad95c0b, 1.1: d0b4a25, 1.0: 1dc8661
+    git checkout 452a929      # 2.1 candidate; 2.0: 81ffe1f, 1.4: 945c71d, 1.3: 73b56e2, 1.2: ad95c0b, 1.1: d0b4a25, 1.0: 1dc8661
     make signoff
 
-At 81ffe1f `make signoff` rebuilds the 2.0 layout at 6 threads with its
-views and runs the sign-off command on `hmu_900` and `hmu` (61 minutes for
-the release run). At 945c71d it rebuilds the layout of release 1.3 and the
+At 452a929 `make signoff` rebuilds the 2.1 layout at 6 threads with its
+views and runs the sign-off command on `hmu_900` and `hmu` (73 minutes for
+the record run); at 81ffe1f it does the same for the 2.0
+layout (61 minutes). At 945c71d it rebuilds the layout of release 1.3 and the
 metal-only change of release 1.4 with both sets of views, and runs the
 sign-off command on `hmu` and `hmu_eco` (58 minutes for the release run).
 
@@ -134,7 +170,7 @@ constraints of the functional mode at each grade and corner
 (`hmu_shift_slow.sdc`, `hmu_shift_fast.sdc`), `hmu.lef`, `hmu_slow.lib` and
 `hmu_fast.lib`. One GDS, netlist, parasitics set, abstract and pair of
 timing models serve both grades. The abstract and the two timing models
-are also committed under `views/` as released views, those of release 2.0,
+are also committed under `views/` as released views, those of release 2.1,
 and sign-off compares them with each rebuild.
 `doc/integration.rst` gives the pin map, supplies, clocks, port timing at
 both grades, resets, scan chains and what each view rests on.
