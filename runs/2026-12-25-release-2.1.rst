@@ -288,4 +288,13 @@ Release run
 
 ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=14`` on a clean clone
 of 452a929, the commit that holds the recorded figures, with an empty
-HOME, started at 02:12 and had not ended when this record was written.
+HOME, from 02:12 to 03:19 (66 minutes). The layout came out as in R1
+(the flow's DEF has the MD5 sum 29eef150... in both, and the release
+digests matched), and the last lines were::
+
+   13 passed, 0 failed
+   sign-off command, hmu: SIGNOFF PASS hmu: 31 passed; not applicable: frozen, antenna, levels
+   sign-off command, hmu_900: SIGNOFF PASS hmu_900: 31 passed; not applicable: frozen, antenna, levels
+
+``record`` passed 17 of 17 items and ``rebuilt`` 3 of 3 in each
+configuration. Release 2.1 is commit 452a929.

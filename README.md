@@ -27,7 +27,7 @@ Releases are named by their commit; the history carries no tags.
 
 | release | commit | verdict of its release run on a clean clone | record |
 |---|---|---|---|
-| 2.1 (candidate) | 452a929 | release run not ended when this was written; its record run R1 gave **SIGNOFF PASS** on both configurations (30 passed each) and 13 of 13 own checks | `runs/2026-12-25-release-2.1.rst` |
+| 2.1 | 452a929 | **SIGNOFF PASS** on both configurations (`hmu_900` 31 passed, `hmu` 31 passed), all 13 own checks passing `runs/2026-12-25-release-2.1.rst` |
 | 2.0 | 81ffe1f | **SIGNOFF PASS** on both configurations (`hmu_900` 31 passed, `hmu` 31 passed), all 13 own checks passing | `runs/2026-12-24-release-2.0.rst` |
 | 1.4 | 945c71d | **SIGNOFF PASS** on both configurations (`hmu` 31 passed, `hmu_eco` 32 passed, frozen applicable), all 12 own checks passing | `runs/2026-12-24-release-1.4.rst` |
 | 1.3 | 73b56e2 | **SIGNOFF PASS** (31 passed), all 11 own checks passing | `runs/2026-12-24-release-1.3.rst` |
@@ -85,8 +85,10 @@ and pins of release 2.0:
 
 The record run (R1, `make signoff SIGNOFF_FLAGS=--record` at 034904b,
 figures committed in 452a929) gave SIGNOFF PASS on `hmu_900` and `hmu`,
-30 checks passed each, and all 13 own checks passing. The release run on a clean clone of 452a929 had not ended when
-this status was written, so 2.1 is a candidate until the README names it.
+30 checks passed each, and all 13 own checks passing. Release 2.1 is commit 452a929: its release run on a clean clone with an
+empty HOME gave SIGNOFF PASS on `hmu_900` and on `hmu` (31 passed each,
+record 17 of 17 and rebuilt 3 of 3 in each), and all 13 own checks passed
+(66 minutes).
 Figures of R1 against release 2.0:
 
 | figure | target | release 2.0, `hmu_900` | release 2.1, `hmu_900` | release 2.1, `hmu` |
@@ -143,12 +145,12 @@ installed:
 
     git clone <repository> lisle-hmu
     cd lisle-hmu
-    git checkout 452a929      # 2.1 candidate; 2.0: 81ffe1f, 1.4: 945c71d, 1.3: 73b56e2, 1.2: ad95c0b, 1.1: d0b4a25, 1.0: 1dc8661
+    git checkout 452a929      # 2.1; 2.0: 81ffe1f, 1.4: 945c71d, 1.3: 73b56e2, 1.2: ad95c0b, 1.1: d0b4a25, 1.0: 1dc8661
     make signoff
 
 At 452a929 `make signoff` rebuilds the 2.1 layout at 6 threads with its
-views and runs the sign-off command on `hmu_900` and `hmu` (73 minutes for
-the record run); at 81ffe1f it does the same for the 2.0
+views and runs the sign-off command on `hmu_900` and `hmu` (66 minutes for
+the release run); at 81ffe1f it does the same for the 2.0
 layout (61 minutes). At 945c71d it rebuilds the layout of release 1.3 and the
 metal-only change of release 1.4 with both sets of views, and runs the
 sign-off command on `hmu` and `hmu_eco` (58 minutes for the release run).
