@@ -27,7 +27,7 @@ Releases are named by their commit; the history carries no tags.
 
 | release | commit | verdict of its release run on a clean clone | record |
 |---|---|---|---|
-| 2.1 | 452a929 | **SIGNOFF PASS** on both configurations (`hmu_900` 31 passed, `hmu` 31 passed), all 13 own checks passing `runs/2026-12-25-release-2.1.rst` |
+| 2.1 | 452a929 | **SIGNOFF PASS** on both configurations (`hmu_900` 31 passed, `hmu` 31 passed), all 13 own checks passing | `runs/2026-12-25-release-2.1.rst` |
 | 2.0 | 81ffe1f | **SIGNOFF PASS** on both configurations (`hmu_900` 31 passed, `hmu` 31 passed), all 13 own checks passing | `runs/2026-12-24-release-2.0.rst` |
 | 1.4 | 945c71d | **SIGNOFF PASS** on both configurations (`hmu` 31 passed, `hmu_eco` 32 passed, frozen applicable), all 12 own checks passing | `runs/2026-12-24-release-1.4.rst` |
 | 1.3 | 73b56e2 | **SIGNOFF PASS** (31 passed), all 11 own checks passing | `runs/2026-12-24-release-1.3.rst` |
