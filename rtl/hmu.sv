@@ -246,6 +246,7 @@ module hmu
   hmu_epoch u_epoch (
     .clk            (clk_core),
     .rst            (core_rst_copy[RESET_CONTROL]),
+    .scan_en        (scan_en),
     .init_done      (init_done),
     .hold           (ctrl_hold),
     .epoch_number   (epoch_number),
@@ -298,6 +299,7 @@ module hmu
   hmu_egress u_egress (
     .clk            (clk_core),
     .rst            (core_rst_copy[RESET_CONTROL]),
+    .scan_en        (scan_en),
     .rsp_valid      (rsp_valid),
     .rsp_ready      (rsp_ready),
     .rsp_desc       (rsp_desc),

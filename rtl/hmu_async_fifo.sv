@@ -147,11 +147,40 @@ module hmu_async_fifo #(
   // words are only selected once the synchronized write pointer covers them
   assign read_data = entry[read_bin[ADDRESS_W-1:0]];
 
-  // checks
-  write_not_full : assert property (@(posedge write_clk) disable iff (write_clear !== 1'b0)
+`ifndef SYNTHESIS
+  // checks, which hold in functional mode only. a shift leaves every flop
+  // unknown, so they stay off from the rise of scan_en until a reset ends
+  logic write_shifted = 1'b0;
+  logic write_checks_off;
+
+  always @(posedge write_clk) begin
+    if (write_clear === 1'b1) begin
+      write_shifted <= 1'b0;
+    end else if (scan_en !== 1'b0) begin
+      write_shifted <= 1'b1;
+    end
+  end
+
+  assign write_checks_off = (write_clear !== 1'b0) || (scan_en !== 1'b0) || write_shifted;
+
+  logic read_shifted = 1'b0;
+  logic read_checks_off;
+
+  always @(posedge read_clk) begin
+    if (read_clear === 1'b1) begin
+      read_shifted <= 1'b0;
+    end else if (scan_en !== 1'b0) begin
+      read_shifted <= 1'b1;
+    end
+  end
+
+  assign read_checks_off = (read_clear !== 1'b0) || (scan_en !== 1'b0) || read_shifted;
+
+  write_not_full : assert property (@(posedge write_clk) disable iff (write_checks_off)
     write_enable |-> !(write_bin - read_bin_sync >= POINTER_W'(DEPTH)));
 
-  pop_only_valid : assert property (@(posedge read_clk) disable iff (read_clear !== 1'b0)
+  pop_only_valid : assert property (@(posedge read_clk) disable iff (read_checks_off)
     read_pop |-> read_valid);
+`endif
 
 endmodule

@@ -180,9 +180,24 @@ module hmu_candidate_list
   assign desc_valid = out_valid;
   assign desc = out_desc;
 
-  // checks
+`ifndef SYNTHESIS
+  // checks, which hold in functional mode only. a shift leaves every flop
+  // unknown, so they stay off from the rise of scan_en until a reset ends
+  logic shifted = 1'b0;
+  logic checks_off;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      shifted <= 1'b0;
+    end else if (scan_en !== 1'b0) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  assign checks_off = (rst !== 1'b0) || (scan_en !== 1'b0) || shifted;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!checks_off) begin
       for (int first = 0; first < CANDIDATES; first++) begin
         for (int second = first + 1; second < CANDIDATES; second++) begin
           no_duplicate: assert (!(held[first] && held[second] && entry_index[first] == entry_index[second]));
@@ -191,9 +206,9 @@ module hmu_candidate_list
     end
   end
 
-  pending_count: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) mark_pending == (mark_count != '0));
-  no_take_at_boundary: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) !(take && publish));
-  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) take |-> !full);
+  pending_count: assert property (@(posedge clk) disable iff (checks_off) mark_pending == (mark_count != '0));
+  no_take_at_boundary: assert property (@(posedge clk) disable iff (checks_off) !(take && publish));
+  no_overflow: assert property (@(posedge clk) disable iff (checks_off) take |-> !full);
 
   logic exact_duplicate;
 
@@ -204,7 +219,8 @@ module hmu_candidate_list
     end
   end
 
-  duplicate_exact: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0)
+  duplicate_exact: assert property (@(posedge clk) disable iff (checks_off)
     !$past(take) && $stable(check_index) |-> duplicate == exact_duplicate);
+`endif
 
 endmodule

@@ -3,6 +3,7 @@ module hmu_egress
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
 
   // register read responses
   input  logic rsp_valid,
@@ -131,8 +132,24 @@ module hmu_egress
     end
   end
 
-  // checks
-  output_held : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+`ifndef SYNTHESIS
+  // checks, which hold in functional mode only. a shift leaves every flop
+  // unknown, so they stay off from the rise of scan_en until a reset ends
+  logic shifted = 1'b0;
+  logic checks_off;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      shifted <= 1'b0;
+    end else if (scan_en !== 1'b0) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  assign checks_off = (rst !== 1'b0) || (scan_en !== 1'b0) || shifted;
+
+  output_held : assert property (@(posedge clk) disable iff (checks_off)
     desc_valid && !desc_ready |=> desc_valid && $stable(desc_data));
+`endif
 
 endmodule

@@ -3,6 +3,7 @@ module hmu_epoch
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic init_done,
   input  logic hold,
 
@@ -80,8 +81,25 @@ module hmu_epoch
     end
   end
 
+`ifndef SYNTHESIS
+  // checks, which hold in functional mode only. a shift leaves every flop
+  // unknown, so they stay off from the rise of scan_en until a reset ends
+  logic shifted = 1'b0;
+  logic checks_off;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      shifted <= 1'b0;
+    end else if (scan_en !== 1'b0) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  assign checks_off = (rst !== 1'b0) || (scan_en !== 1'b0) || shifted;
+
   // every word is swept before the parity comes round again
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (advance && epoch_last) |-> sweep_done)
+  assert property (@(posedge clk) disable iff (checks_off) (advance && epoch_last) |-> sweep_done)
     else $error("sweep incomplete at the epoch boundary");
+`endif
 
 endmodule

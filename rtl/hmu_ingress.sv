@@ -218,15 +218,44 @@ module hmu_ingress
     end
   end
 
-  // checks
-  current_not_empty : assert property (@(posedge clk_core) disable iff (core_rst !== 1'b0)
+`ifndef SYNTHESIS
+  // checks, which hold in functional mode only. a shift leaves every flop
+  // unknown, so they stay off from the rise of scan_en until a reset ends
+  logic core_shifted = 1'b0;
+  logic core_checks_off;
+
+  always @(posedge clk_core) begin
+    if (core_rst === 1'b1) begin
+      core_shifted <= 1'b0;
+    end else if (scan_en !== 1'b0) begin
+      core_shifted <= 1'b1;
+    end
+  end
+
+  assign core_checks_off = (core_rst !== 1'b0) || (scan_en !== 1'b0) || core_shifted;
+
+  logic fabric_shifted = 1'b0;
+  logic fabric_checks_off;
+
+  always @(posedge clk_fabric) begin
+    if (fabric_reset === 1'b1) begin
+      fabric_shifted <= 1'b0;
+    end else if (scan_en !== 1'b0) begin
+      fabric_shifted <= 1'b1;
+    end
+  end
+
+  assign fabric_checks_off = (fabric_reset !== 1'b0) || (scan_en !== 1'b0) || fabric_shifted;
+
+  current_not_empty : assert property (@(posedge clk_core) disable iff (core_checks_off)
     beat_valid |-> current_kind != SLOT_EMPTY);
 
   // the core side reads the Gray write pointer through a synchronizer, so
   // the pointer may jump back to zero only while the core side is held in
   // reset; a jump at any other time replays old beats
-  clear_in_core_reset : assert property (@(posedge clk_fabric) write_clear |-> core_reset_seen);
+  clear_in_core_reset : assert property (@(posedge clk_fabric) disable iff (scan_en !== 1'b0 || fabric_shifted) write_clear |-> core_reset_seen);
 
-  copies_equal : assert property (@(posedge clk_core) !$isunknown(core_rst) |-> core_rst_copy == {RESET_COPIES{core_rst}});
+  copies_equal : assert property (@(posedge clk_core) disable iff (scan_en !== 1'b0 || core_shifted) !$isunknown(core_rst) |-> core_rst_copy == {RESET_COPIES{core_rst}});
+`endif
 
 endmodule

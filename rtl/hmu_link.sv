@@ -104,6 +104,7 @@ module hmu_link
   ) u_fifo (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .push         (relink_push),
     .push_request (relink_request),
     .held         (relink_held),
@@ -616,16 +617,31 @@ module hmu_link
 
   assign idle = init_done && fifo_empty && (seq_state == SEQ_IDLE) && !boundary_pending && !epoch_boundary;
 
-  // checks
+`ifndef SYNTHESIS
+  // checks, which hold in functional mode only. a shift leaves every flop
+  // unknown, so they stay off from the rise of scan_en until a reset ends
+  logic shifted = 1'b0;
+  logic checks_off;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      shifted <= 1'b0;
+    end else if (scan_en !== 1'b0) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  assign checks_off = (rst !== 1'b0) || (scan_en !== 1'b0) || shifted;
+
   for (genvar q = 0; q < QUEUES; q++) begin : g_queue_check
-    head_tail_agree: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) head[q].valid == tail[q].valid);
+    head_tail_agree: assert property (@(posedge clk) disable iff (checks_off) head[q].valid == tail[q].valid);
   end
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_check
-    write_after_read: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) grant_write[slot] |-> slot_loaded[slot] && slot_alloc[slot]);
+    write_after_read: assert property (@(posedge clk) disable iff (checks_off) grant_write[slot] |-> slot_loaded[slot] && slot_alloc[slot]);
   end
 
-  one_relink_at_a_time: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) begin_relink |-> seq_free);
+  one_relink_at_a_time: assert property (@(posedge clk) disable iff (checks_off) begin_relink |-> seq_free);
 
   // a request that names the wrong list would move a head or tail of another queue
   logic [QUEUES-1:0] head_is_e;
@@ -639,14 +655,15 @@ module hmu_link
 
   assign e_was_linked = e_link.prev.valid || e_link.next.valid || (head_is_e != '0);
 
-  leave_named_queue: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0)
+  leave_named_queue: assert property (@(posedge clk) disable iff (checks_off)
     (commit_relink && !noop && request_kind != RELINK_APPEND)
     |-> (head_is_e[request_from] == !role_p.valid) && ((tail[request_from] == role_e) == !role_n.valid));
 
-  append_only_unlinked: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0)
+  append_only_unlinked: assert property (@(posedge clk) disable iff (checks_off)
     (commit_relink && request_kind == RELINK_APPEND) |-> !e_was_linked);
 
-  noop_registered: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  noop_registered: assert property (@(posedge clk) disable iff (checks_off)
     (seq_state != SEQ_IDLE) && !splicing |-> noop == ((request_kind == RELINK_MOVE) && (request_from == request_to)));
+`endif
 
 endmodule

@@ -276,11 +276,27 @@ module hmu_regs
     end
   end
 
-  // checks
-  one_debug_read : assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0)
+`ifndef SYNTHESIS
+  // checks, which hold in functional mode only. a shift leaves every flop
+  // unknown, so they stay off from the rise of scan_en until a reset ends
+  logic shifted = 1'b0;
+  logic checks_off;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      shifted <= 1'b0;
+    end else if (scan_en !== 1'b0) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  assign checks_off = (rst !== 1'b0) || (scan_en !== 1'b0) || shifted;
+
+  one_debug_read : assert property (@(posedge clk) disable iff (checks_off)
     !(debug_table_valid && debug_link_valid));
 
-  no_load_over_response : assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0)
+  no_load_over_response : assert property (@(posedge clk) disable iff (checks_off)
     rsp_load |-> !rsp_valid);
+`endif
 
 endmodule

@@ -5,6 +5,7 @@ module hmu_relink_fifo
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic [1:0] push,
   input  relink_t [1:0] push_request,
   output logic [$clog2(DEPTH):0] held,
@@ -71,6 +72,23 @@ module hmu_relink_fifo
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) count + (PTR_BITS + 1)'(push_count) <= (PTR_BITS + 1)'(DEPTH));
+`ifndef SYNTHESIS
+  // checks, which hold in functional mode only. a shift leaves every flop
+  // unknown, so they stay off from the rise of scan_en until a reset ends
+  logic shifted = 1'b0;
+  logic checks_off;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      shifted <= 1'b0;
+    end else if (scan_en !== 1'b0) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  assign checks_off = (rst !== 1'b0) || (scan_en !== 1'b0) || shifted;
+
+  no_overflow: assert property (@(posedge clk) disable iff (checks_off) count + (PTR_BITS + 1)'(push_count) <= (PTR_BITS + 1)'(DEPTH));
+`endif
 
 endmodule

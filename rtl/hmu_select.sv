@@ -377,20 +377,36 @@ module hmu_select
 
   assign idle = walks_off && marks_done && (link_order_count == '0) && (table_order_count == '0);
 
-  // checks
-  link_order_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) link_order_count <= 2'd2);
-  table_order_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) table_order_count <= 2'd2);
-  no_orphan_response: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) table_rsp_valid |-> table_order_count != '0);
-  boundary_ends_window: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0)
+`ifndef SYNTHESIS
+  // checks, which hold in functional mode only. a shift leaves every flop
+  // unknown, so they stay off from the rise of scan_en until a reset ends
+  logic shifted = 1'b0;
+  logic checks_off;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      shifted <= 1'b0;
+    end else if (scan_en !== 1'b0) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  assign checks_off = (rst !== 1'b0) || (scan_en !== 1'b0) || shifted;
+
+  link_order_bound: assert property (@(posedge clk) disable iff (checks_off) link_order_count <= 2'd2);
+  table_order_bound: assert property (@(posedge clk) disable iff (checks_off) table_order_count <= 2'd2);
+  no_orphan_response: assert property (@(posedge clk) disable iff (checks_off) table_rsp_valid |-> table_order_count != '0);
+  boundary_ends_window: assert property (@(posedge clk) disable iff (checks_off)
     request_valid && !request_mark |-> walk_window != epoch_boundary);
-  mark_held: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0)
+  mark_held: assert property (@(posedge clk) disable iff (checks_off)
     table_valid && table_mark && !table_ready |=> table_valid && table_mark && $stable(table_index) && $stable(table_tag));
 
   // the lists' duplicate check is exact only one step or more after a take
   // or a new index, which holds while the walk needs a step before evaluation
   for (genvar walk = 0; walk < WALKS; walk++) begin : g_check
-    eval_after_step: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0)
+    eval_after_step: assert property (@(posedge clk) disable iff (checks_off)
       phase[walk] == WALK_EVAL |-> $past(phase[walk]) == WALK_STEP);
   end
+`endif
 
 endmodule

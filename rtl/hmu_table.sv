@@ -460,22 +460,36 @@ module hmu_table
   assign idle = init_done && !record_valid && !(|bank_busy) && !select_rsp_valid && !debug_rsp_valid;
 
 `ifndef SYNTHESIS
-  // checks
-  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) $onehot0(bank_record_valid))
+  // checks, which hold in functional mode only. a shift leaves every flop
+  // unknown, so they stay off from the rise of scan_en until a reset ends
+  logic shifted = 1'b0;
+  logic checks_off;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      shifted <= 1'b0;
+    end else if (scan_en !== 1'b0) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  assign checks_off = (rst !== 1'b0) || (scan_en !== 1'b0) || shifted;
+
+  assert property (@(posedge clk) disable iff (checks_off) $onehot0(bank_record_valid))
     else $error("two records in c4");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) epoch_change == (epoch_number != c3_epoch))
+  assert property (@(posedge clk) disable iff (checks_off) epoch_change == (epoch_number != c3_epoch))
     else $error("epoch strobe and epoch number disagree");
 
   // the requests taken in c4 fit the room, and the registered count equals
   // the packed slots
-  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) taken_total <= {1'b0, relink_room})
+  assert property (@(posedge clk) disable iff (checks_off) taken_total <= {1'b0, relink_room})
     else $error("relink requests taken beyond the room");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) relink_push == packed_push)
+  assert property (@(posedge clk) disable iff (checks_off) relink_push == packed_push)
     else $error("relink push count differs from the packed slots");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) !(relink_push[1] && !relink_push[0]))
+  assert property (@(posedge clk) disable iff (checks_off) !(relink_push[1] && !relink_push[0]))
     else $error("relink slot 1 used before slot 0");
 `endif
 

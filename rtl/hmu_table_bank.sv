@@ -688,27 +688,41 @@ module hmu_table_bank
   assign busy = c3_valid || c4_valid || (queue_count != '0);
 
 `ifndef SYNTHESIS
-  // checks
+  // checks, which hold in functional mode only. a shift leaves every flop
+  // unknown, so they stay off from the rise of scan_en until a reset ends
+  logic shifted = 1'b0;
+  logic checks_off;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      shifted <= 1'b0;
+    end else if (scan_en !== 1'b0) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  assign checks_off = (rst !== 1'b0) || (scan_en !== 1'b0) || shifted;
+
   logic [3:0] grant_set;
 
   assign grant_set = {sweep_grant, record_grant, debug_grant, select_grant};
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) $onehot0(grant_set))
+  assert property (@(posedge clk) disable iff (checks_off) $onehot0(grant_set))
     else $error("bank %0d: two ops issued in one cycle", BANK);
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) (writers <= (POSITION_W + 1)'(DEPTH)))
+  assert property (@(posedge clk) disable iff (checks_off) (writers <= (POSITION_W + 1)'(DEPTH)))
     else $error("bank %0d: writes in flight exceed the queue", BANK);
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) !(queue_push && !queue_pop && (queue_count == (POSITION_W + 1)'(DEPTH))))
+  assert property (@(posedge clk) disable iff (checks_off) !(queue_push && !queue_pop && (queue_count == (POSITION_W + 1)'(DEPTH))))
     else $error("bank %0d: write queue overflow", BANK);
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) !(queue_pop && (queue_count == '0)))
+  assert property (@(posedge clk) disable iff (checks_off) !(queue_pop && (queue_count == '0)))
     else $error("bank %0d: write queue underflow", BANK);
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) ($countones(queue_used) == int'(queue_count)))
+  assert property (@(posedge clk) disable iff (checks_off) ($countones(queue_used) == int'(queue_count)))
     else $error("bank %0d: queue count and used entries disagree", BANK);
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) !(queue_merge && !$onehot(merge_select)))
+  assert property (@(posedge clk) disable iff (checks_off) !(queue_merge && !$onehot(merge_select)))
     else $error("bank %0d: merge into more than one entry", BANK);
 
   // one queue entry per word
@@ -725,20 +739,20 @@ module hmu_table_bank
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) !twice_queued)
+  assert property (@(posedge clk) disable iff (checks_off) !twice_queued)
     else $error("bank %0d: a word waits twice in the write queue", BANK);
 
   // the entry leaving for the macro keeps its word for one more cycle
-  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) !(queue_pop && queue_push && (queue_tail == queue_head)))
+  assert property (@(posedge clk) disable iff (checks_off) !(queue_pop && queue_push && (queue_tail == queue_head)))
     else $error("bank %0d: push onto the entry being written to the macro", BANK);
 
   // the selects taken from last cycle's compares equal the direct ones
-  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0)
+  assert property (@(posedge clk) disable iff (checks_off)
     ahead_match == (c4_valid && c4_writer && (c4_set == c3_set)))
     else $error("bank %0d: c4 copy select differs from its compare", BANK);
 
   always_ff @(posedge clk) begin
-    if ((rst === 1'b0) && (scan_en === 1'b0)) begin
+    if (!checks_off) begin
       for (int entry = 0; entry < DEPTH; entry++) begin
         assert (queue_select[entry] == (queue_used[entry] && (queue_set[entry] == c3_set)))
           else $error("bank %0d: queue copy select of entry %0d differs from its compare", BANK, entry);
@@ -749,7 +763,7 @@ module hmu_table_bank
   end
 
   // an op without a macro read must find its word in flight
-  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) !(c3_valid && c3_skip && !(ahead_match || queue_match || popped_match)))
+  assert property (@(posedge clk) disable iff (checks_off) !(c3_valid && c3_skip && !(ahead_match || queue_match || popped_match)))
     else $error("bank %0d: skipped read found no copy of its word", BANK);
 
   // a record issued straight from c1 into a quiet bank is written in its c5
@@ -757,7 +771,7 @@ module hmu_table_bank
 
   assign quiet_record = record_grant && record_fresh && !c3_valid && !c4_valid && (queue_count == '0);
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) ($past(quiet_record, 3) && !read) |-> (ram_ce && ram_we))
+  assert property (@(posedge clk) disable iff (checks_off) ($past(quiet_record, 3) && !read) |-> (ram_ce && ram_we))
     else $error("bank %0d: record write later than five cycles after c1", BANK);
 `endif
 

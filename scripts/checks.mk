@@ -64,30 +64,48 @@ check_spares: scripts/check_spares.py
 	  $(if $(SPARES_CHANGES),--changes $(SPARES_CHANGES)) --settings $(FLOW_SETTINGS) --platform $(PLATFORM_DIR)
 
 # the testbench under the simulator with the RTL's own assertions on, which
-# the sign-off command's build leaves out; two runs load the table pipeline
+# the sign-off command's build leaves out: every run of the bench at the core
+# period of each configuration. the cell models are listed last, since their
+# timescale would round the bench's delays to 10 ps and run 1.111 ns as 1.12
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-ASSERTION_RUNS ?= test=workload,seed=1 test=one_bank,seed=4
+ASSERTION_RUNS ?= $(shell python3 -c 'import json; print(" ".join(p.lstrip("+").replace(" +", ",") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+ASSERTION_PERIODS ?= $(shell python3 -c 'import json; print(" ".join(str(json.load(open(f))["clocks"][0]["period_ns"]) for f in ("design_900.json", "design.json")))')
 ASSERTION_RTL ?= $(RTL)
-# core period of the runs, in ns
-ASSERTION_PERIOD ?= 1.111
+ASSERTION_JOBS ?= $(THREADS)
+
+.PHONY: assertion_run
 
 check_assertions: $(CELL_MODELS) $(ASSERTION_RTL) $(BENCH_FILES)
 	mkdir -p $(CHECK_WORK)
-	printf '%s\n' $(ASSERTION_RTL) $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) > $(CHECK_WORK)/assertions.f
-	failed=0; \
-	for run in $(ASSERTION_RUNS); do \
-	  args=$$(echo "+$$run" | sed 's/,/ +/g'); \
-	  log=$(CHECK_WORK)/assertions.$$run.log; \
-	  status=0; \
-	  $(call SIM_RUN,$(CHECK_WORK)/assertions.f,hmu_tb) $$args +period_ns=$(ASSERTION_PERIOD) > $$log 2>&1 || status=$$?; \
-	  if [ $$status -eq 0 ] && ! grep -q '^ERROR' $$log && [ "$$(grep -v '^$$' $$log | tail -1)" = "BENCH PASS" ]; then \
-	    echo "PASS assertions/$$run: bench passed with the RTL's assertions on"; \
-	  else \
-	    echo "FAIL assertions/$$run: $$(grep -m1 -E '^ERROR|^error|BENCH FAIL' $$log)"; \
-	    failed=1; \
-	  fi; \
-	done; \
-	test $$failed -eq 0
+	rm -f $(CHECK_WORK)/assertions.*.result
+	printf '%s\n' $(ASSERTION_RTL) $(MACRO_MODELS) $(BENCH_FILES) $(CELL_MODELS) > $(CHECK_WORK)/assertions.f
+	for period in $(ASSERTION_PERIODS); do for run in $(ASSERTION_RUNS); do echo "$$period/$$run"; done; done \
+	  | xargs -P $(ASSERTION_JOBS) -I {} $(MAKE) --no-print-directory assertion_run ASSERTION_CASE={} THREADS=1 CHECK_WORK=$(CHECK_WORK)
+	@expected=$$(( $(words $(ASSERTION_PERIODS)) * $(words $(ASSERTION_RUNS)) )); \
+	results=$$(cat $(CHECK_WORK)/assertions.*.result 2>/dev/null | grep -c '^PASS'); \
+	if [ "$$results" -eq "$$expected" ]; then \
+	  echo "PASS assertions: $$results runs at $(ASSERTION_PERIODS) ns passed with no assertion message"; \
+	else \
+	  echo "FAIL assertions: $$results of $$expected runs passed with no assertion message"; exit 1; \
+	fi
+
+# one run, named period/plusargs, with its log and a one-line result. it
+# fails on the bench's verdict or on any assertion or error message
+assertion_period = $(firstword $(subst /, ,$(ASSERTION_CASE)))
+assertion_plusargs = $(subst $(assertion_period)/,,$(ASSERTION_CASE))
+assertion_log = $(CHECK_WORK)/assertions.$(assertion_period).$(assertion_plusargs)
+
+assertion_run:
+	@status=0; \
+	$(call SIM_RUN,$(CHECK_WORK)/assertions.f,hmu_tb) $$(echo "+$(assertion_plusargs)" | sed 's/,/ +/g') \
+	  +period_ns=$(assertion_period) > $(assertion_log).log 2>&1 || status=$$?; \
+	messages=$$(grep -ciE 'assert|^error' $(assertion_log).log || true); \
+	if [ $$status -eq 0 ] && [ $$messages -eq 0 ] && [ "$$(grep -v '^$$' $(assertion_log).log | tail -n 1)" = "BENCH PASS" ]; then \
+	  echo "PASS assertions/$(ASSERTION_CASE): bench passed with the RTL's assertions on" | tee $(assertion_log).result; \
+	else \
+	  echo "FAIL assertions/$(ASSERTION_CASE): exit $$status, $$messages assertion or error lines, first: $$(grep -m1 -iE 'assert|^error|BENCH FAIL' $(assertion_log).log)" \
+	    | tee $(assertion_log).result; \
+	fi
 
 # one line a check, with its log in the build folder
 OWN_CHECKS := scan_shift reset_x vt_share derates assertions spares
@@ -184,7 +202,7 @@ test_bench_guard: $(CELL_MODELS)
 	mkdir -p $(BENCH_GUARD_DIR)/tb
 	sed -f $(BENCH_GUARD_CASE) tb/hmu_tb.sv > $(BENCH_GUARD_DIR)/tb/hmu_tb.sv
 	if cmp -s tb/hmu_tb.sv $(BENCH_GUARD_DIR)/tb/hmu_tb.sv; then echo "FAIL bench_guard: the case changed nothing"; exit 1; fi
-	printf '%s\n' $(RTL) $(CELL_MODELS) $(MACRO_MODELS) model/hmu_model.sv $(BENCH_GUARD_DIR)/tb/hmu_tb.sv > $(BENCH_GUARD_DIR)/bench.f
+	printf '%s\n' $(RTL) $(MACRO_MODELS) model/hmu_model.sv $(BENCH_GUARD_DIR)/tb/hmu_tb.sv $(CELL_MODELS) > $(BENCH_GUARD_DIR)/bench.f
 	$(call SIM_RUN,$(BENCH_GUARD_DIR)/bench.f,hmu_tb) $(BENCH_GUARD_RUN) > $(BENCH_GUARD_DIR)/run.log 2>&1 || true
 	expect=$$(sed -n 's/^# expect: //p' $(BENCH_GUARD_CASE)); \
 	if grep -q "^error: $$expect" $(BENCH_GUARD_DIR)/run.log && grep -q '^BENCH FAIL' $(BENCH_GUARD_DIR)/run.log; then \
