@@ -180,6 +180,39 @@ module hmu_tb;
     return index;
   endfunction
 
+  // edge grids of the running clocks, in ps
+  longint core_grid_ps;
+  longint fabric_grid_ps;
+  longint core_step_ps;
+  localparam longint FABRIC_STEP_PS = 1000;
+  localparam longint RESET_PS = 20000;
+
+  function automatic longint time_ps(realtime t);
+    return longint'(t * 1000.0);
+  endfunction
+
+  function automatic void take_grids();
+    core_step_ps = time_ps(edge_time(core_edges - 1)) - time_ps(edge_time(core_edges - 2));
+    core_grid_ps = time_ps(edge_time(core_edges - 1));
+    fabric_grid_ps = time_ps(fabric_edge_time);
+  endfunction
+
+  // nth edge strictly after a time
+  function automatic longint edge_after(longint grid, longint step, longint t, int n);
+    longint whole;
+    whole = (t - grid) / step;
+    if (t < grid && (t - grid) % step != 0) whole--;
+    return grid + (whole + longint'(n)) * step;
+  endfunction
+
+  function automatic longint core_edge_after(longint t, int n = 1);
+    return edge_after(core_grid_ps, core_step_ps, t, n);
+  endfunction
+
+  function automatic longint fabric_edge_after(longint t, int n = 1);
+    return edge_after(fabric_grid_ps, FABRIC_STEP_PS, t, n);
+  endfunction
+
   // watchdog
 
   real watchdog_ns = 2.0e6;
@@ -222,18 +255,19 @@ module hmu_tb;
     return 3.0 * fabric_period;
   endfunction
 
+  // a core reset that starts before rec_ready has risen from an earlier
+  // reset may find the earlier acknowledgement still up. the new hold then
+  // waits until it has cleared, which opens rec_ready for up to one more
+  // hold request, 3 core and 3 fabric periods
+  bit core_overlapped = 0;
+
   function automatic real core_ready_fall();
+    if (core_overlapped) return 6.0 * measured_period() + 6.0 * fabric_period;
     return 3.0 * measured_period() + 3.0 * fabric_period;
   endfunction
 
   function automatic real core_ready_release();
     return 4.0 * measured_period() + 2.0 * fabric_period;
-  endfunction
-
-  // the core logic enters reset 6 core and 3 fabric edges after the pin
-  // falls, and the output register clears at that edge
-  function automatic real core_logic_reset();
-    return 6.0 * measured_period() + 3.0 * fabric_period + 1.5;
   endfunction
 
   // times are whole picoseconds, so a small margin keeps a difference that
@@ -387,21 +421,135 @@ module hmu_tb;
   longint last_demotion_cycle[bit [39:0]];
   int sent_since_sync[bit [39:0]];
 
+  // descriptor port in a core reset. the port runs as in functional mode
+  // until the reset reaches the core logic at one core edge, after which
+  // desc_valid stays low until READY. that edge follows from the pins and
+  // from rec_ready, which for a reset that overlaps an earlier one is known
+  // only once the pin has risen, so the port is logged meanwhile and
+  // judged 8 core edges after the rise or at the next fall of the pin
+  typedef struct {
+    realtime   at;
+    bit        valid;
+    bit        dropped;
+    bit [63:0] data;
+  } port_sample_t;
+
+  port_sample_t reset_samples[$];
+  bit reset_open = 0;
+  bit reset_released;
+  int reset_serial = 0;
+  longint reset_fall_ps;
+  longint reset_fabric_fall_ps;
+  longint reset_rise_ps;
+  longint reset_edge_ps;
+  realtime ready_rise_time = 0;
+  realtime ready_falls[$];
+  bit [63:0] discarded[$];
+  int reset_edges_judged = 0;
+
+  always @(posedge rec_ready) ready_rise_time = $realtime;
+  always @(negedge rec_ready) ready_falls.push_back($realtime);
+
+  // a pin change in the time step of an edge is taken by the flops at that
+  // edge, so edges are counted from 1 ps before the change. a reset that
+  // starts once rec_ready has risen from every earlier one raises the core
+  // hold at the third core edge, or through a fabric reset already under
+  // way; the acknowledgement returns at the third fabric edge after the
+  // hold, the core logic enters reset two core edges later and the port
+  // clears at the fourth core edge after the acknowledgement. a reset that
+  // overlaps an earlier hold reaches the core logic at the fourth core edge
+  // after the pin falls if the hold is still acknowledged, or else at the
+  // fourth core edge after rec_ready falls again
+  function automatic longint core_reset_edge();
+    longint hold;
+    longint reached;
+    if (!reset_released) begin
+      reached = core_edge_after(reset_fall_ps - 1, 4);
+      foreach (ready_falls[k]) begin
+        if (time_ps(ready_falls[k]) > reset_fall_ps && time_ps(ready_falls[k]) <= reset_rise_ps)
+          reached = core_edge_after(time_ps(ready_falls[k]), 4);
+      end
+      return reached;
+    end
+    hold = core_edge_after(reset_fall_ps - 1, 3);
+    if (reset_fabric_fall_ps >= 0 && core_edge_after(fabric_edge_after(reset_fabric_fall_ps - 1, 3), 3) < hold)
+      hold = core_edge_after(fabric_edge_after(reset_fabric_fall_ps - 1, 3), 3);
+    reached = core_edge_after(fabric_edge_after(hold, 3), 4);
+    if (reached < core_edge_after(reset_fall_ps - 1, 4)) reached = core_edge_after(reset_fall_ps - 1, 4);
+    return reached;
+  endfunction
+
+  function automatic void judge_core_reset();
+    reset_open = 0;
+    reset_edge_ps = core_reset_edge();
+    foreach (reset_samples[k]) begin
+      longint at;
+      at = time_ps(reset_samples[k].at);
+      if (reset_samples[k].dropped) begin
+        if (at == core_edge_after(reset_edge_ps)) discarded.push_back(reset_samples[k].data);
+        else fail($sformatf("descriptor %h dropped at the core edge %0d ps after rst_core_n fell, where the reset reaches the core logic at %0d ps",
+                            reset_samples[k].data, at - reset_fall_ps, reset_edge_ps - reset_fall_ps));
+      end
+      if (reset_samples[k].valid && at > reset_edge_ps)
+        fail($sformatf("desc_valid high before the core edge %0d ps after rst_core_n fell, after the reset reached the core logic at %0d ps",
+                       at - reset_fall_ps, reset_edge_ps - reset_fall_ps));
+    end
+    reset_samples.delete();
+    reset_edges_judged++;
+  endfunction
+
+  always @(negedge rst_core_n) begin
+    if (reset_open) judge_core_reset();
+    take_grids();
+    reset_released = ready_rise_time > core_rise_time && ready_rise_time > fabric_rise_time;
+    core_overlapped = !reset_released;
+    reset_fall_ps = time_ps($realtime);
+    reset_fabric_fall_ps = !rst_fabric_n && fabric_fall_time > fabric_rise_time && fabric_fall_time < $realtime ? time_ps(fabric_fall_time) : -1;
+    reset_rise_ps = reset_fall_ps + 1000000;
+    reset_serial++;
+    ready_falls.delete();
+    reset_samples.delete();
+    reset_open = !outputs_unknown;
+  end
+
   initial begin
     forever begin
+      int serial;
+      @(posedge rst_core_n);
+      reset_rise_ps = time_ps($realtime);
+      serial = reset_serial;
+      repeat (8) @(posedge clk_core);
+      if (reset_open && serial == reset_serial && rst_core_n) judge_core_reset();
+    end
+  end
+
+  initial begin
+    forever begin
+      bit dropped;
       @(posedge clk_core);
       if (outputs_unknown) begin
         held_valid = 0;
-      end else if (rst_core_n) begin
-        if (held_valid && (!desc_valid || desc_data !== held_data)) fail($sformatf("descriptor %h changed before it was taken", held_data));
-        if (desc_valid && core_cycle - reset_release_cycle < 256) fail("desc_valid high before the memories could be cleared");
-        if (desc_valid && desc_ready) take_descriptor(desc_data);
+        reset_open = 0;
+      end else begin
+        dropped = held_valid && (!desc_valid || desc_data !== held_data);
+        if (dropped && !reset_open) fail($sformatf("descriptor %h changed before it was taken", held_data));
+        if (reset_open) begin
+          port_sample_t sample;
+          sample.at = $realtime;
+          sample.valid = desc_valid;
+          sample.dropped = dropped;
+          sample.data = held_data;
+          reset_samples.push_back(sample);
+        end
+        if (desc_valid && rst_core_n && core_cycle - reset_release_cycle < 256) fail("desc_valid high before the memories could be cleared");
+        if (desc_valid && desc_ready) begin
+          take_descriptor(desc_data);
+          last_transfer_time = $realtime;
+          if (rec_ready === 1'b0 && (!rst_fabric_n || fabric_rise_time > ready_rise_time)) fabric_reset_transfers++;
+        end
         held_valid = desc_valid && !desc_ready;
         held_data = desc_data;
-      end else begin
-        if (desc_valid && $realtime - core_fall_time > core_logic_reset()) fail("desc_valid high while the core is in reset");
-        held_valid = 0;
-        reset_release_cycle = core_cycle;
+        if (!rst_core_n) reset_release_cycle = core_cycle;
       end
       #0.3;
       desc_ready = !ready_low && (ready_percent >= 100 || rand_below(100) < ready_percent);
@@ -414,6 +562,9 @@ module hmu_tb;
 
   bit [63:0] transfer_log[$];
   bit log_transfers = 0;
+  bit stale_page[bit [39:0]];
+  realtime last_transfer_time = 0;
+  int fabric_reset_transfers = 0;
 
   function automatic void take_descriptor(bit [63:0] data);
     bit [1:0] kind;
@@ -438,6 +589,7 @@ module hmu_tb;
       fail($sformatf("descriptor %h names page %h, which was never sent", data, page));
       return;
     end
+    if (stale_page.exists(page)) fail($sformatf("descriptor %h names page %h, which a core reset took out of the table", data, page));
     window = 4700 + longest_stall + (core_cycle - stall_start);
     if (kind == 1) begin
       if (!page_tier[page]) fail($sformatf("promotion of fast-tier page %h", page));
@@ -464,6 +616,7 @@ module hmu_tb;
 
   function automatic bit [63:0] access_slot(bit [39:0] page, bit write, bit tier);
     bit [63:0] slot;
+    touch_word(word_of(page));
     slot = rand64();
     slot[63:62] = 2'd1;
     slot[61] = write;
@@ -602,44 +755,138 @@ module hmu_tb;
     cycle = int'(value[27:16]);
   endtask
 
+  // epoch as last read from the registers
+  int epoch_number;
+  int epoch_cycle;
+
   // table dump through the debug registers
 
   entry_t dut_entry[ENTRIES];
   bit [31:0] dut_link[ENTRIES];
   bit have_entry[ENTRIES];
+  bit have_link[ENTRIES];
   bit [31:0] dut_queue[QUEUES];
   bit [31:0] dut_counter[8];
 
-  task automatic fetch_entries(int indices[$]);
+  // a debug read costs the design some 17 cycles an entry, so a link word
+  // is read only where the model expects a link, and afterwards for any
+  // entry that reads back linked without one. the tag half of an entry
+  // that no record has named since it last passed a check is taken as read
+  // then, and in an exact check so is its link word if the model has not
+  // moved it since, except for a quarter of the entries in turn at each
+  // dump, so that a sweep, mark or relink that writes where it should not
+  // still shows within four checks
+  bit [31:0] kept_high[ENTRIES];
+  bit [31:0] kept_link[ENTRIES];
+  bit [31:0] kept_model_link[ENTRIES];
+  longint kept_touches[ENTRIES];
+  int kept_clears[ENTRIES];
+  int memory_clears = 0;
+  int dumps = 0;
+
+  always @(negedge rst_core_n) memory_clears++;
+
+  function automatic bit entry_kept(int i);
+    return kept_touches[i] > 0 && kept_clears[i] == memory_clears && last_touch[word_of_index(i)] < kept_touches[i]
+        && i % 4 != dumps % 4;
+  endfunction
+
+  task automatic fetch_entries(int indices[$], bit all_links = 1, bit exact = 0);
     bit [31:0] low;
     bit [31:0] high;
     bit [31:0] link;
+    bit with_high[$];
+    bit with_link[$];
+    int unlinked[$];
+    foreach (indices[k]) begin
+      int i;
+      bit kept;
+      i = indices[k];
+      kept = entry_kept(i);
+      with_high.push_back(!kept);
+      with_link.push_back(all_links || (model.table_entry[i].linked && !(exact && kept && model.link_word(i) == kept_model_link[i])));
+      throttle();
+      push_slot(write_slot(DEBUG_INDEX, i));
+      push_slot(read_slot(DEBUG_ENTRY_LO));
+      if (with_high[k]) push_slot(read_slot(DEBUG_ENTRY_HI));
+      if (with_link[k]) push_slot(read_slot(DEBUG_LINK));
+    end
+    flush();
+    foreach (indices[k]) begin
+      int i;
+      bit linked_kept;
+      i = indices[k];
+      linked_kept = !with_link[k] && exact && entry_kept(i) && model.table_entry[i].linked;
+      take_response(DEBUG_ENTRY_LO, low);
+      if (with_high[k]) take_response(DEBUG_ENTRY_HI, high);
+      else high = kept_high[i];
+      if (with_link[k]) take_response(DEBUG_LINK, link);
+      else link = kept_link[i];
+      dut_entry[i] = {high, low};
+      dut_link[i] = link;
+      have_entry[i] = 1;
+      have_link[i] = with_link[k] || linked_kept;
+      if (!have_link[i] && dut_entry[i].linked) unlinked.push_back(i);
+    end
+    model.debug_index = indices.size() > 0 ? indices[indices.size() - 1][10:0] : model.debug_index;
+    if (unlinked.size() > 0) fetch_links(unlinked);
+  endtask
+
+  task automatic fetch_links(int indices[$]);
     foreach (indices[k]) begin
       throttle();
       push_slot(write_slot(DEBUG_INDEX, indices[k]));
-      push_slot(read_slot(DEBUG_ENTRY_LO));
-      push_slot(read_slot(DEBUG_ENTRY_HI));
       push_slot(read_slot(DEBUG_LINK));
     end
     flush();
     foreach (indices[k]) begin
-      take_response(DEBUG_ENTRY_LO, low);
-      take_response(DEBUG_ENTRY_HI, high);
-      take_response(DEBUG_LINK, link);
-      dut_entry[indices[k]] = {high, low};
-      dut_link[indices[k]] = link;
-      have_entry[indices[k]] = 1;
+      take_response(DEBUG_LINK, dut_link[indices[k]]);
+      have_link[indices[k]] = 1;
     end
-    model.debug_index = indices.size() > 0 ? indices[indices.size() - 1][10:0] : model.debug_index;
+    model.debug_index = indices[indices.size() - 1][10:0];
   endtask
 
-  task automatic dump_table();
+  // an entry read back as all zero stays so until a record names its word,
+  // as long as the epoch engine stands still, so a dump leaves it out until
+  // then. once the engine has run, a quarter of such entries is read again
+  // at each dump, in turn, so that a sweep or walk that writes to invalid
+  // entries still shows
+  bit seen_clear[ENTRIES];
+  longint clear_position = -1;
+  longint touches = 0;
+  longint last_touch[WORDS];
+  longint dump_touches = 0;
+
+  function automatic void touch_word(bit [9:0] word);
+    touched_word[word] = 1;
+    seen_clear[index_of(word, 0)] = 0;
+    seen_clear[index_of(word, 1)] = 0;
+    touches++;
+    last_touch[word] = touches;
+  endfunction
+
+  task automatic dump_table(bit exact = 0);
     int indices[$];
+    longint position;
+    bit moved;
+    position = longint'(epoch_number) * EPOCH_CYCLES + longint'(epoch_cycle);
+    moved = position != clear_position;
     foreach (have_entry[i]) have_entry[i] = 0;
+    foreach (have_link[i]) have_link[i] = 0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (touched_word[word_of_index(i)] || model.table_entry[i].valid) indices.push_back(i);
+      if (!touched_word[word_of_index(i)] && !model.table_entry[i].valid) continue;
+      if (seen_clear[i] && !(moved && i % 4 == dumps % 4)) continue;
+      indices.push_back(i);
     end
-    fetch_entries(indices);
+    dumps++;
+    dump_touches = touches;
+    fetch_entries(indices, 0, exact);
+    foreach (indices[k]) begin
+      int i;
+      i = indices[k];
+      seen_clear[i] = dut_entry[i] == 0 && model.table_entry[i] == 0 && last_touch[word_of_index(i)] <= dump_touches;
+    end
+    clear_position = position;
     for (int q = 0; q < QUEUES; q++) push_slot(read_slot(QUEUE0 + 8'(4 * q)));
     for (int k = 0; k < 8; k++) push_slot(read_slot(ACCESSES + 8'(4 * k)));
     flush();
@@ -652,10 +899,6 @@ module hmu_tb;
     one.push_back(index);
     fetch_entries(one);
   endtask
-
-  // epoch as last read from the registers
-  int epoch_number;
-  int epoch_cycle;
 
   int list_checks = 0;
 
@@ -687,7 +930,7 @@ module hmu_tb;
       previous = NULL;
       steps = 0;
       while (index != NULL) begin
-        if (!have_entry[index]) fetch_one(index);
+        if (!have_entry[index] || !have_link[index]) fetch_one(index);
         if (list_of_entry[index] != NULL) begin
           fail($sformatf("%s: entry %0d met twice in the lists (queue %0d and %0d)", label, index, list_of_entry[index], q));
           problem = 1;
@@ -749,7 +992,15 @@ module hmu_tb;
       end else if (model.table_entry[i].linked && dut_link[i][23:0] != model.link_word(i)[23:0]) begin
         if (shown < 6) fail($sformatf("%s: entry %0d links %h, model %h", label, i, dut_link[i][23:0], model.link_word(i)[23:0]));
         shown++;
+      end else begin
+        kept_high[i] = dut_entry[i][63:32];
+        kept_link[i] = dut_link[i];
+        kept_model_link[i] = model.link_word(i);
+        kept_touches[i] = dump_touches + 1;
+        kept_clears[i] = memory_clears;
+        continue;
       end
+      kept_touches[i] = 0;
     end
     if (shown > 6) fail($sformatf("%s: %0d entries differ from the model", label, shown));
     if (shown > 0) adopt_pending = 1;
@@ -798,7 +1049,7 @@ module hmu_tb;
     int lost;
     quiesce();
     if (epoch_number != int'(model.epoch)) fail($sformatf("%s: EPOCH number %0d, model %0d", label, epoch_number, model.epoch));
-    dump_table();
+    dump_table(1);
     check_lists(label);
     if (resolve) begin
       lost = model.resolve(dut_entry, problem);
@@ -931,6 +1182,14 @@ module hmu_tb;
     for (int q = 0; q < QUEUES; q++) begin
       model.head[q] = pointer_index(dut_queue[q][11:0]);
       model.tail[q] = pointer_index(dut_queue[q][27:16]);
+    end
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (!have_entry[i]) continue;
+      kept_high[i] = dut_entry[i][63:32];
+      kept_link[i] = dut_link[i];
+      kept_model_link[i] = model.link_word(i);
+      kept_touches[i] = dump_touches + 1;
+      kept_clears[i] = memory_clears;
     end
     model.epoch = 8'(epoch_number);
     model.accesses = dut_counter[0];
@@ -1322,6 +1581,12 @@ module hmu_tb;
     check_exact("DR-6 bank 0");
     one_bank(3, 300, 2000, 1);
     check_exact("DR-6 bank 3");
+    // a few words of each bank again and again, so that writes keep meeting
+    // earlier ones to the same word in every place of the bank's write queue
+    for (int bank = 0; bank < 4; bank++) begin
+      one_bank(bank, 12, 600, 1);
+      check_exact($sformatf("DR-6 bank %0d, few words", bank));
+    end
     // rate with one bank, no relinks: hits only
     read_reg(ACCESSES, accesses_start);
     start = core_cycle;
@@ -2348,6 +2613,346 @@ module hmu_tb;
     check_exact("resets of the minimum length");
   endtask
 
+  // candidate lists across resets
+
+  // hot slow pages reach queue 7 and cold fast pages stay at the tail of
+  // queue 0, so the next walks take all of them
+  bit [39:0] list_pages[$];
+
+  task automatic list_candidates(int hot, int cold);
+    bit [39:0] hot_pages[$];
+    list_pages.delete();
+    pacing = 1;
+    for (int k = 0; k < cold; k++) begin
+      list_pages.push_back(random_page());
+      send_access(list_pages[k], 0, 0);
+    end
+    for (int k = 0; k < hot; k++) hot_pages.push_back(random_page());
+    for (int r = 0; r < 130; r++) begin
+      foreach (hot_pages[k]) send_access(hot_pages[k], 0, 1);
+    end
+    foreach (hot_pages[k]) list_pages.push_back(hot_pages[k]);
+    flush();
+  endtask
+
+  // a read whose slot the core side has taken, then a fabric reset alone
+  // at the given epoch cycle. the response must still come
+  task automatic fabric_reset_after_read(int cycle, string label);
+    bit [31:0] value;
+    bit [31:0] expected;
+    bit [31:0] mask;
+    model.reg_expect(LIFETIME, expected, mask);
+    push_slot(read_slot(LIFETIME));
+    flush();
+    drain();
+    wait_core(16);
+    wait_epoch_cycle(cycle);
+    pulse(0, 1);
+    take_response(LIFETIME, value);
+    if (value != expected) fail($sformatf("%s: LIFETIME read before the reset returns %h, %h expected", label, value, expected));
+  endtask
+
+  // fabric resets alone at rest, while the walks run and as the lists
+  // drain with desc_ready toggling. the walks and the descriptors sent
+  // must be those of the same epoch without the resets
+  task automatic fabric_resets_around_walks();
+    int promotions_before;
+    int demotions_before;
+    int transfers_before;
+    set_ctrl(1, 1);
+    write_reg(LIFETIME, 40);
+    list_candidates(4, 6);
+    check_exact("lists before fabric resets", 1);
+    promotions_before = promotions_seen.size();
+    demotions_before = demotions_seen.size();
+    release_and_time();
+    fabric_reset_after_read(0, "fabric reset at rest");
+    fabric_reset_after_read(WALK_FIRST + 4, "fabric reset during the walks");
+    model.epoch_step();
+    ready_percent = 15;
+    transfers_before = fabric_reset_transfers;
+    fabric_reset_after_read(EPOCH_CYCLES + 4, "fabric reset as the lists drain");
+    while (rec_ready !== 1'b1) @(posedge clk_fabric);
+    ready_percent = 100;
+    if (fabric_reset_transfers == transfers_before) fail("no descriptor left while a fabric reset held rec_ready low");
+    close_window("fabric resets around the walks", promotions_before, demotions_before);
+    check_reg(CTRL, "fabric resets around the walks");
+    check_reg(LIFETIME, "fabric resets around the walks");
+  endtask
+
+  // what left before a core reset is the start of what the model chose,
+  // kind by kind, and the pages of before the reset may never come again
+  function automatic void check_sent_before_reset(string label, int promotions_before, int demotions_before);
+    int promotions_new;
+    int demotions_new;
+    promotions_new = promotions_seen.size() - promotions_before;
+    demotions_new = demotions_seen.size() - demotions_before;
+    if (promotions_new > expected_promotions.size() || demotions_new > expected_demotions.size())
+      fail($sformatf("%s: %0d promotions and %0d demotions sent, %0d and %0d chosen", label, promotions_new, demotions_new,
+                     expected_promotions.size(), expected_demotions.size()));
+    for (int k = 0; k < promotions_new && k < expected_promotions.size(); k++) begin
+      if (promotions_seen[promotions_before + k][39:0] != expected_promotions[k].page)
+        fail($sformatf("%s: promotion %0d is page %h, the model chose %h", label, k, promotions_seen[promotions_before + k][39:0], expected_promotions[k].page));
+    end
+    for (int k = 0; k < demotions_new && k < expected_demotions.size(); k++) begin
+      if (demotions_seen[demotions_before + k][39:0] != expected_demotions[k].page)
+        fail($sformatf("%s: demotion %0d is page %h, the model chose %h", label, k, demotions_seen[demotions_before + k][39:0], expected_demotions[k].page));
+    end
+    foreach (list_pages[k]) stale_page[list_pages[k]] = 1;
+    expected_promotions.delete();
+    expected_demotions.delete();
+  endfunction
+
+  // the core reset edge that the interface states for a reset from rest
+  function automatic longint reset_reach(longint fall);
+    take_grids();
+    return core_edge_after(fabric_edge_after(core_edge_after(fall - 1, 3), 3), 4);
+  endfunction
+
+  task automatic core_pulse(string label);
+    rst_core_n = 0;
+    model.reset();
+    reset_sync_counts();
+    pause(20.0, label);
+    rst_core_n = 1;
+  endtask
+
+  // three core resets. the first comes as the lists drain with desc_ready
+  // toggling and then high up to and past the edge where the reset reaches
+  // the core logic, the second in the walk window of the first epoch after
+  // READY, and the third once half the descriptors of the next walk have
+  // gone, with the next one waiting at the port. that walk runs over the
+  // pages sent since the second reset, in the last 512 cycles of the first
+  // epoch after READY
+  task automatic core_resets_around_walks();
+    int promotions_before;
+    int demotions_before;
+    int number;
+    int cycle;
+    longint reach;
+    bit [63:0] held;
+    int discarded_before;
+
+    // as the lists drain
+    set_ctrl(1, 1);
+    list_candidates(4, 6);
+    check_exact("lists before a core reset", 1);
+    promotions_before = promotions_seen.size();
+    demotions_before = demotions_seen.size();
+    release_and_time();
+    model.epoch_step();
+    expect_descriptors();
+    wait_epoch_cycle(EPOCH_CYCLES - 8);
+    ready_percent = 50;
+    for (int cycles = 0; cycles < 400 && promotions_seen.size() - promotions_before + demotions_seen.size() - demotions_before < 2; cycles++)
+      @(posedge clk_core);
+    reach = reset_reach(time_ps($realtime));
+    fork
+      core_pulse("core reset as the lists drain");
+      begin
+        pause(real'(reach - 2 * core_step_ps - time_ps($realtime)) / 1000.0, "desc_ready high at the reset edge");
+        ready_percent = 100;
+      end
+    join
+    if (promotions_seen.size() - promotions_before + demotions_seen.size() - demotions_before < expected_promotions.size() + expected_demotions.size()
+        && time_ps(last_transfer_time) != reach)
+      fail($sformatf("core reset as the lists drain: no descriptor taken at the reset edge %0d ps after the pin fell, with desc_ready high",
+                     reach - (time_ps(core_fall_time))));
+    wait_ready();
+    check_sent_before_reset("core reset as the lists drain", promotions_before, demotions_before);
+
+    // in the walk window
+    list_candidates(4, 6);
+    release_and_time();
+    read_epoch(number, cycle);
+    if (number != 0 || cycle > WALK_FIRST - 100) fail($sformatf("core reset in the walk window: records through only at epoch %0d cycle %0d", number, cycle));
+    promotions_before = promotions_seen.size();
+    demotions_before = demotions_seen.size();
+    wait_epoch_cycle(WALK_FIRST + 4);
+    core_pulse("core reset in the walk window");
+    wait_ready();
+    check_sent_before_reset("core reset in the walk window", promotions_before, demotions_before);
+
+    // the first walk after READY, cut once half of it has gone
+    list_candidates(4, 6);
+    release_and_time();
+    read_epoch(number, cycle);
+    if (number != 0 || cycle > WALK_FIRST - 100) fail($sformatf("first walk after a core reset: records through only at epoch %0d cycle %0d", number, cycle));
+    promotions_before = promotions_seen.size();
+    demotions_before = demotions_seen.size();
+    model.epoch_step();
+    expect_descriptors();
+    wait_epoch_cycle(EPOCH_CYCLES - 2);
+    if (promotions_seen.size() != promotions_before || demotions_seen.size() != demotions_before)
+      fail("first walk after a core reset: descriptors before the first boundary");
+    ready_percent = 50;
+    for (int cycles = 0; cycles < 400 && promotions_seen.size() - promotions_before + demotions_seen.size() - demotions_before < 5; cycles++)
+      @(posedge clk_core);
+    ready_low = 1;
+    ready_percent = 100;
+    wait_core(4);
+    held = desc_data;
+    if (desc_valid !== 1'b1 || held[63:62] == 2'd3) fail("first walk after a core reset: no promotion or demotion waiting at the port");
+    discarded_before = discarded.size();
+    core_pulse("core reset with a descriptor waiting");
+    ready_low = 0;
+    wait_ready();
+    if (discarded.size() != discarded_before + 1 || discarded[discarded.size() - 1] != held)
+      fail($sformatf("core reset with descriptor %h waiting: it was not discarded at the reset edge", held));
+    if (held[63:62] == 2'd1 && (promotions_seen.size() - promotions_before >= expected_promotions.size() ||
+                                 held[39:0] != expected_promotions[promotions_seen.size() - promotions_before].page))
+      fail($sformatf("core reset with descriptor %h waiting: not the next promotion chosen", held));
+    if (held[63:62] == 2'd2 && (demotions_seen.size() - demotions_before >= expected_demotions.size() ||
+                                 held[39:0] != expected_demotions[demotions_seen.size() - demotions_before].page))
+      fail($sformatf("core reset with descriptor %h waiting: not the next demotion chosen", held));
+    check_sent_before_reset("core reset with a descriptor waiting", promotions_before, demotions_before);
+    set_ctrl(1, 1);
+    check_exact("after core resets around the walks");
+  endtask
+
+  // two resets of the minimum length, the second falling a gap after the
+  // first has risen. beats are offered from once the first has dropped
+  // rec_ready, so the only beats that either reset can discard are those
+  // accepted between the two. the bench keeps, for each kind of pair, the
+  // longest time that rec_ready was high between two resets where the
+  // second fell before rec_ready had risen from the first, and whether a
+  // beat accepted then was ever counted
+  string pair_names[4] = '{"fabric then fabric", "fabric then core", "core then fabric", "core then core"};
+  int pair_window_most[4];
+  int pair_window_counted[4];
+  int pair_count[4];
+  int pair_late_releases = 0;
+  bit pair_traffic = 0;
+
+  // a time 1 ps away from every edge, so that no pin change races a clock
+  function automatic longint off_edges(longint t);
+    if (core_edge_after(t - 1) == t || fabric_edge_after(t - 1) == t) return t + 1;
+    return t;
+  endfunction
+
+  task automatic reset_pair(int kind, real gap);
+    bit first_core;
+    bit second_core;
+    longint fall;
+    longint rise;
+    longint second_fall;
+    longint second_rise;
+    longint hold_end;
+    longint ready_rise;
+    int at_second_rise;
+    int window;
+    int between;
+    bit early;
+    bit clears;
+    bit [31:0] accesses;
+    string label;
+    first_core = kind[1];
+    second_core = kind[0];
+    label = $sformatf("%s %0.2f ns apart", pair_names[kind], gap);
+    drain();
+    clear_accepted();
+    log_accepted = 1;
+    @(posedge clk_fabric);
+    take_grids();
+    fall = off_edges(time_ps($realtime) + 370);
+    rise = off_edges(fall + RESET_PS);
+    second_fall = off_edges(rise + longint'(gap * 1000.0));
+    second_rise = off_edges(second_fall + RESET_PS);
+
+    pause(real'(fall - time_ps($realtime)) / 1000.0, label);
+    if (first_core) begin
+      rst_core_n = 0;
+      model.reset();
+    end else begin
+      rst_fabric_n = 0;
+    end
+    while (rec_ready !== 1'b0) @(posedge clk_fabric);
+    @(posedge clk_fabric);
+    pair_traffic = 1;
+    fork
+      while (pair_traffic) raw_beat();
+    join_none
+    pause(real'(rise - time_ps($realtime)) / 1000.0, label);
+    rst_core_n = 1;
+    rst_fabric_n = 1;
+    pause(real'(second_fall - time_ps($realtime)) / 1000.0, label);
+    early = time_ps(ready_rise_time) <= rise;
+    if (second_core) begin
+      rst_core_n = 0;
+      model.reset();
+    end else begin
+      rst_fabric_n = 0;
+    end
+    pause(real'(second_rise - time_ps($realtime)) / 1000.0, label);
+    rst_core_n = 1;
+    rst_fabric_n = 1;
+    at_second_rise = accepted_log.size();
+    window = accepted_time.size();
+
+    // rec_ready as after the second reset alone. a fabric reset that the
+    // fabric side takes while it still sees the core reset flag clears the
+    // write pointer, and the core side steps its read pointer round to it
+    // before it ends the hold. at 1.25 ns that held rec_ready low for one
+    // fabric cycle more at some places of the pointers
+    hold_end = second_core ? core_edge_after(second_rise - 1, 5) : core_edge_after(fabric_edge_after(second_rise - 1, 3), 4);
+    ready_rise = fabric_edge_after(hold_end, 3);
+    clears = first_core && !second_core && fabric_edge_after(second_fall - 1, 3) < fabric_edge_after(core_edge_after(rise - 1, 3), 2);
+    while (rec_ready !== 1'b1 && time_ps($realtime) < ready_rise + 20000) @(posedge clk_fabric);
+    if (time_ps(ready_rise_time) != ready_rise && !(clears && time_ps(ready_rise_time) == ready_rise + FABRIC_STEP_PS))
+      fail($sformatf("%s: rec_ready rose %0d ps after the second reset, %0d ps expected", label, time_ps(ready_rise_time) - second_rise, ready_rise - second_rise));
+    if (time_ps(ready_rise_time) != ready_rise) pair_late_releases++;
+    while (accepted_time.size() < window + 8) @(posedge clk_fabric);
+    pair_traffic = 0;
+    drain();
+    log_accepted = 0;
+
+    // counted records: after a core reset only those accepted after it, and
+    // after a fabric reset a leading run of those accepted between the two
+    read_reg(ACCESSES, accesses);
+    between = 0;
+    if (second_core) begin
+      replay(at_second_rise, accepted_log.size());
+    end else begin
+      between = int'(accesses) - int'(model.accesses) - access_slots(at_second_rise, accepted_log.size());
+      if (between < 0 || between > at_second_rise || between % 2 != 0) begin
+        fail($sformatf("%s: %0d records counted of the %0d accepted between the resets", label, between, at_second_rise));
+        between = 0;
+      end
+      replay(0, between);
+      replay(at_second_rise, accepted_log.size());
+    end
+    if (accesses != model.accesses)
+      fail($sformatf("%s: ACCESSES %0d, %0d records counted from the beats accepted after the resets", label, accesses, model.accesses));
+    check_reg(WRITES, label);
+    check_reg(CTRL, label);
+    check_reg(LIFETIME, label);
+    if (first_core || second_core) set_ctrl(1, 1);
+    if (early && window > pair_window_most[kind]) pair_window_most[kind] = window;
+    if (early && window > 0 && between > 0) pair_window_counted[kind]++;
+    pair_count[kind]++;
+    clear_accepted();
+  endtask
+
+  // gaps from 0 to past the rise of rec_ready in steps of 0.5 ns, and for
+  // a core reset first up to past READY, which rises some 259 core cycles
+  // after the pin
+  task automatic reset_pairs();
+    localparam int PAST_READY[6] = '{128, 255, 258, 261, 264, 272};
+    real step;
+    if (!$value$plusargs("pair_step_ns=%f", step)) step = 0.5;
+    set_ctrl(1, 1);
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int k = 0; real'(k) * step <= 14.0; k++) reset_pair(kind, real'(k) * step);
+      if (kind >= 2) begin
+        foreach (PAST_READY[k]) reset_pair(kind, real'(PAST_READY[k]) * measured_period());
+      end
+      check_exact(pair_names[kind]);
+      $display("%s: %0d pairs, rec_ready high for at most %0d fabric cycles between resets where the second fell before it rose, a beat accepted then counted in %0d",
+               pair_names[kind], pair_count[kind], pair_window_most[kind], pair_window_counted[kind]);
+    end
+    $display("reset pairs: rec_ready rose one fabric cycle late after %0d fabric resets that cleared the write pointer", pair_late_releases);
+  endtask
+
   task automatic test_resets();
     power_up();
     set_ctrl(1, 1);
@@ -2465,6 +3070,12 @@ module hmu_tb;
     scan_with_writes_queued();
     $display("subtest rec_ready after resets of the minimum length");
     reset_release_deadlines();
+    $display("subtest fabric resets while the lists are walked and drained");
+    fabric_resets_around_walks();
+    $display("subtest core resets while the lists are walked and drained");
+    core_resets_around_walks();
+    $display("subtest two resets in a row");
+    reset_pairs();
     test_reset_phases();
   endtask
 
@@ -2479,39 +3090,6 @@ module hmu_tb;
   // the core period, 8 ps apart, and both pins 264; at 1.25 ns there are 4,
   // 5 and 9
   typedef enum int {PINS_CORE, PINS_FABRIC, PINS_BOTH} pins_t;
-
-  longint core_grid_ps;
-  longint fabric_grid_ps;
-  longint core_step_ps;
-  localparam longint FABRIC_STEP_PS = 1000;
-  localparam longint RESET_PS = 20000;
-
-  function automatic longint time_ps(realtime t);
-    return longint'(t * 1000.0);
-  endfunction
-
-  // edge grids of the running clocks
-  function automatic void take_grids();
-    core_step_ps = time_ps(edge_time(core_edges - 1)) - time_ps(edge_time(core_edges - 2));
-    core_grid_ps = time_ps(edge_time(core_edges - 1));
-    fabric_grid_ps = time_ps(fabric_edge_time);
-  endfunction
-
-  // nth edge strictly after a time
-  function automatic longint edge_after(longint grid, longint step, longint t, int n);
-    longint whole;
-    whole = (t - grid) / step;
-    if (t < grid && (t - grid) % step != 0) whole--;
-    return grid + (whole + longint'(n)) * step;
-  endfunction
-
-  function automatic longint core_edge_after(longint t, int n = 1);
-    return edge_after(core_grid_ps, core_step_ps, t, n);
-  endfunction
-
-  function automatic longint fabric_edge_after(longint t, int n = 1);
-    return edge_after(fabric_grid_ps, FABRIC_STEP_PS, t, n);
-  endfunction
 
   function automatic longint phase_class(pins_t pins, longint t);
     longint core_edge;
@@ -2675,7 +3253,7 @@ module hmu_tb;
     repeat (int'((17 - (accepted_beats + beats.size() - beats_at_fabric_reset) % 16) % 16)) beats.push_back({empty_slot(), empty_slot()});
     drain();
     for (int cycles = 0; cycles < 200 && desc_valid !== 1'b1; cycles++) @(posedge clk_core);
-    wait_core(16);
+    wait_core(4);
     if (desc_valid !== 1'b1 || desc_data[63:62] != 2'd3 || desc_data[39:32] != LIFETIME)
       fail($sformatf("%s: no LIFETIME response held at the descriptor port", label));
   endtask
@@ -2697,6 +3275,8 @@ module hmu_tb;
     bit [31:0] value;
     bit [31:0] expected;
     bit [31:0] mask;
+    bit [31:0] first_expected[4];
+    bit [31:0] first_mask[4];
     bit [31:0] status;
     int tries;
     int busy;
@@ -2708,25 +3288,32 @@ module hmu_tb;
       if (value != expected) fail($sformatf("%s: LIFETIME response held over the reset reads %h, %h expected", label, value, expected));
     end
 
-    // first reads after the reset
-    foreach (FIRST_READS[k]) push_slot(read_slot(FIRST_READS[k]));
+    // first reads after the reset, then HOLD and SELECT and a STATUS read
+    // in the same beats, which saves a round trip at each release
+    foreach (FIRST_READS[k]) begin
+      model.reg_expect(FIRST_READS[k], first_expected[k], first_mask[k]);
+      push_slot(read_slot(FIRST_READS[k]));
+    end
+    set_ctrl(1, 1);
+    push_slot(read_slot(STATUS));
     flush();
     foreach (FIRST_READS[k]) begin
       take_response(FIRST_READS[k], value);
       if (k == 0 && !value[0]) fail($sformatf("%s: first read response came before STATUS.READY", label));
-      compare_reg(label, FIRST_READS[k], value);
+      if ((value & first_mask[k]) != (first_expected[k] & first_mask[k]))
+        fail($sformatf("%s: register %h reads %h, model %h (mask %h)", label, FIRST_READS[k], value, first_expected[k], first_mask[k]));
     end
 
     // IDLE at rest
     // no walk starts while HOLD is set, so once IDLE has risen every read
     // finds it set. the reads are spread by zero to two extra fabric edges,
     // so that a flag which toggles from cycle to cycle cannot read 1 at each
-    set_ctrl(1, 1);
-    tries = 0;
-    do begin
+    take_response(STATUS, status);
+    tries = 1;
+    while (!status[1] && tries < 32) begin
       read_reg(STATUS, status);
       tries++;
-    end while (!status[1] && tries < 32);
+    end
     if (!status[1]) fail($sformatf("%s: STATUS.IDLE did not rise with HOLD set", label));
     for (int k = 0; k < 8; k++) begin
       push_slot(read_slot(STATUS));
@@ -2734,6 +3321,12 @@ module hmu_tb;
       drain();
       repeat (k % 3) @(posedge clk_fabric);
     end
+
+    // counters and queue registers at rest, behind the STATUS reads
+    push_slot(read_slot(EPOCH));
+    for (int k = 0; k < 8; k++) push_slot(read_slot(ACCESSES + 8'(4 * k)));
+    for (int q = 0; q < QUEUES; q++) push_slot(read_slot(QUEUE0 + 8'(4 * q)));
+    flush();
     busy = 0;
     for (int k = 0; k < 8; k++) begin
       take_response(STATUS, status);
@@ -2741,12 +3334,6 @@ module hmu_tb;
       compare_status(label, status);
     end
     if (busy > 0) fail($sformatf("%s: STATUS.IDLE read 0 in %0d of 8 reads at rest with HOLD set", label, busy));
-
-    // counters and queue registers at rest
-    push_slot(read_slot(EPOCH));
-    for (int k = 0; k < 8; k++) push_slot(read_slot(ACCESSES + 8'(4 * k)));
-    for (int q = 0; q < QUEUES; q++) push_slot(read_slot(QUEUE0 + 8'(4 * q)));
-    flush();
     take_response(EPOCH, value);
     compare_reg(label, EPOCH, value);
     for (int k = 0; k < 8; k++) begin
@@ -2901,9 +3488,13 @@ module hmu_tb;
     // one page per word, so that no fill evicts a cold page
     for (int w = 0; w < WORDS; w++) words.push_back(w);
     words.shuffle();
-    // slow fillers in queue 0 keep the last walk going to its step limit
+    // slow fillers in queue 0 keep the last walk going to its step limit.
+    // one cold fast page among them lies one step beyond that limit from
+    // the tail once the cold pages have gone, so a walk that runs on past
+    // 2 x CANDIDATES steps takes it
     for (int k = 0; k < 4 * CANDIDATES - 4; k++) begin
       bit [39:0] page;
+      if (k == 2 * CANDIDATES - 4) send_access(page_at(10'(words[10 * CANDIDATES]), rand_tag()), 0, 0);
       page = page_at(10'(words[k]), rand_tag());
       filler.push_back(page);
       send_access(page, 0, 1);
@@ -3785,6 +4376,7 @@ module hmu_tb;
     wait_core(50);
     $display("checks: %0d exact, %0d list, %0d epoch steps, %0d promotions, %0d demotions",
              exact_checks, list_checks, epoch_steps, promotions_seen.size(), demotions_seen.size());
+    $display("descriptor port: %0d core resets judged, %0d descriptors discarded at the reset edge", reset_edges_judged, discarded.size());
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors in %s", errors, test_name);
     $finish;
