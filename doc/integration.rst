@@ -667,6 +667,19 @@ ports                          setup, SS   hold, FF  setup, SS   hold, FF
 ``desc_data``                  193.8 ps    38.9 ps   171.9 ps    11.8 ps
 =============================  ==========  ========  ==========  ========
 
+The block's setup slack at the outputs includes the common-path credit
+between the launching register and the reference register that the
+constraints name. That register is the one whose clock arrival is nearest
+the mean, and some 150 registers lie within 0.1 ps of the mean, with
+credits of 19 to 72 ps at the descriptor outputs. The pick of release 2.0
+shared the descriptor registers' leaf buffer and gave 72.3 ps of credit,
+and that of release 2.1 shares only the root repeater and gives 19.1 ps.
+This accounts for the fall from 298.1 to 245.9 ps at ``desc_valid`` and
+from 230.5 to 193.8 ps at ``desc_data`` between the two releases, while
+the paths themselves changed by less than 1.5 ps. A register of the
+controller gets no such credit, so the model columns are the ones that
+hold at the top.
+
 Shift mode (setup against the 10 ns shift clock):
 
 =============================  ==========  ========  ==========  ========

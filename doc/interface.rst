@@ -295,9 +295,48 @@ are always the oldest ones, so the records counted are those of a leading
 run of the accepted beats. No beat is ever processed twice. ``rec_ready``
 rises again only after the core side has seen the fabric reset end.
 
-``desc_valid`` is low while the core is in reset and until READY is set.
+After a core reset the core side ends its hold at the fifth core edge
+after ``rst_core_n`` rises. After a fabric reset alone the fabric side drops
+its reset flag at the third fabric edge after ``rst_fabric_n`` rises, and
+the core side ends its hold at the fourth core edge after that. After both
+resets the hold ends at the later of the two edges. In every case
+``rec_ready`` rises at the third fabric edge after the hold ends.
 ``rec_ready`` is low while either side is in reset and until both have left
 reset and seen each other do so.
+
+A fabric reset alone does not reset the core logic. The tables, the queues,
+the registers, the candidate lists, a walk in progress and the descriptor
+output carry on as without the reset, and descriptors keep leaving on the
+descriptor stream while ``rec_ready`` is low. A register read whose slot
+was processed before the reset returns its response.
+
+In a core reset the descriptor stream runs as in functional mode up to and
+including the fourth core edge after the fabric edge at which ``rec_ready``
+falls, the edge at which the egress registers first see the reset. Up to
+that edge a descriptor is transferred at every edge at which ``desc_valid`` and ``desc_ready`` are
+both high, and ``desc_valid`` and ``desc_data`` hold while ``desc_ready`` is
+low. After that edge ``desc_valid`` is low, even where ``desc_ready`` was
+low, and the descriptor that waited is discarded together with the
+candidate lists and any read response not yet sent. This is the only case
+in which ``desc_valid`` falls without a transfer. ``desc_valid`` stays low
+until READY is set.
+
+A core reset in the walk window, or while the candidate lists drain, ends
+the walks and empties both lists, so no promotion or demotion chosen before
+the reset is sent after it. The epoch counter starts from zero when READY
+is set, and the first walk after the reset runs in the last 512 cycles of
+that epoch, over the queues built by the records processed since the reset.
+
+Resets need no gap between them, and each must be held for its minimum
+length. A reset that starts before ``rec_ready`` has risen from an earlier
+one does not keep ``rec_ready`` low throughout. It can rise once the
+earlier reset's hold ends, and then stays high for at most 6 fabric cycles
+at a core period of 1.111 ns (5 at 1.25 ns) before a core reset drops it,
+or 2 fabric cycles before a fabric reset alone drops it. A beat accepted
+then is treated like one accepted just before the new reset. A core reset
+discards it, and after a fabric reset alone it is one of the waiting beats
+of which at most the 5 oldest are processed. No beat is processed twice,
+and after the last reset the HMU behaves as after that reset alone.
 
 Scan
 ----

@@ -684,12 +684,22 @@ Verification
 
 The testbench checks the block at its ports against the reference model,
 and the sign-off command's rules keep it there, with no probe inside the
-design. The RTL's own assertions run with it, and they hold in functional
-mode only, so each is off while ``scan_en`` is 1 or its reset is active.
-The exception is the check in each macro wrapper that ``ce_in`` is low
-whenever ``scan_en`` is 1, which no port can show: the interface defines
-nothing from the rise of ``scan_en`` until both resets, and the core reset
-clears the memories. The testbench holds ``scan_en`` high with writes
+design. The RTL's own assertions hold in functional mode only. A shift
+leaves every flop unknown, and the interface requires both resets before
+``scan_en`` falls, so each assertion is off while its domain's reset is
+active and from the rise of ``scan_en`` until that reset has been applied.
+Two checks of the reset handshake in the ingress unit stay on during the
+reset, because the reset is what they check: the record FIFO's write
+pointer is cleared only while the core side is in reset, and the copies of
+the core reset equal the core reset. The check in each macro wrapper that
+``ce_in`` is low whenever ``scan_en`` is 1 is on in every mode. No port can
+show it, since the interface defines nothing from the rise of ``scan_en``
+until both resets, and the core reset clears the memories.
+
+The sign-off command builds the bench without the assertions, so the
+project's assertion check runs all twelve runs of the bench in the
+four-state simulator with them, at 1.111 and at 1.25 ns, and fails on any
+assertion or error message. The testbench holds ``scan_en`` high with writes
 queued in a write queue and relinks in progress, asserts both resets before
 ``scan_en`` falls, and then checks the recovery against the model, so a
 wrapper that enables its macro under ``scan_en`` fails that run.
@@ -730,6 +740,26 @@ while it is low is taken at the first edge after it rises, that a read
 response held at the descriptor port is dropped by a core reset and kept
 through a fabric reset alone, the registers against the model, and that
 STATUS.IDLE reads 1 at rest with HOLD and SELECT set.
+
+The ``resets`` run also holds the interface's rules on the descriptor port
+and between resets. Across every core reset of the run, the descriptor
+port is logged and judged against the edge at which the reset reaches the
+egress registers: up to that edge a descriptor held with ``desc_ready`` low
+must stay, and after it ``desc_valid`` must be low until READY. Fabric
+resets alone are applied at rest, in the walk window and while the lists
+drain with ``desc_ready`` toggling, and the walks and descriptors must be
+those of the same epoch without the resets. A register read taken by the
+core side before a fabric reset must still be answered. Core resets are
+applied while the lists drain, in the walk window of the first epoch after
+READY, and halfway through the descriptors of the next walk. What left
+before each must be the start of what the model chose, and no page of
+before the reset may be sent after it. Two resets of the minimum length
+follow each other in each order of the two pins, the second falling a
+step of gaps after the first has risen, from 0 ns until past the rise of
+``rec_ready`` and, after a core reset, past READY, with beats offered
+throughout. The run then checks that no beat is processed twice, the
+registers against the model, and the rise of ``rec_ready`` at its stated
+edge. It prints how long ``rec_ready`` was high between two such resets.
 
 One mutant of the sign-off mutant check changes nothing at the ports in a
 simulation without metastability, and a second changes nothing at 1.111 ns
