@@ -435,6 +435,10 @@ module hmu_tb;
   } port_sample_t;
 
   port_sample_t reset_samples[$];
+  // from power-up, and from a shift, the descriptor port holds whatever the
+  // flops held until the reset of power_up has reached the core logic, so
+  // it is not judged before the core pin rises again
+  bit port_unknown = 1;
   bit reset_open = 0;
   bit reset_released;
   int reset_serial = 0;
@@ -509,7 +513,7 @@ module hmu_tb;
     reset_serial++;
     ready_falls.delete();
     reset_samples.delete();
-    reset_open = !outputs_unknown;
+    reset_open = !outputs_unknown && !port_unknown;
   end
 
   initial begin
@@ -527,9 +531,10 @@ module hmu_tb;
     forever begin
       bit dropped;
       @(posedge clk_core);
-      if (outputs_unknown) begin
+      if (outputs_unknown || port_unknown) begin
         held_valid = 0;
         reset_open = 0;
+        if (!rst_core_n) reset_release_cycle = core_cycle;
       end else begin
         dropped = held_valid && (!desc_valid || desc_data !== held_data);
         if (dropped && !reset_open) fail($sformatf("descriptor %h changed before it was taken", held_data));
@@ -1318,10 +1323,12 @@ module hmu_tb;
   // reset and start
 
   task automatic power_up();
+    port_unknown = 1;
     rst_core_n = 0;
     rst_fabric_n = 0;
     outputs_unknown = 0;
     wait_core(30);
+    port_unknown = 0;
     rst_core_n = 1;
     pause(0.1 * real'(rand_below(20)), "fabric reset release");
     rst_fabric_n = 1;
