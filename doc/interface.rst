@@ -319,7 +319,12 @@ low. After that edge ``desc_valid`` is low, even where ``desc_ready`` was
 low, and the descriptor that waited is discarded together with the
 candidate lists and any read response not yet sent. This is the only case
 in which ``desc_valid`` falls without a transfer. ``desc_valid`` stays low
-until READY is set.
+until READY is set. A core reset that finds the hold of an earlier reset,
+or of a fabric reset under way, still acknowledged reaches the egress
+registers at the fourth core edge after ``rst_core_n`` falls. One that
+starts after such a hold has ended but before ``rec_ready`` has risen lets
+``rec_ready`` rise and fall again, as described below, and reaches them at
+the fourth core edge after that fall.
 
 A core reset in the walk window, or while the candidate lists drain, ends
 the walks and empties both lists, so no promotion or demotion chosen before
@@ -331,12 +336,17 @@ Resets need no gap between them, and each must be held for its minimum
 length. A reset that starts before ``rec_ready`` has risen from an earlier
 one does not keep ``rec_ready`` low throughout. It can rise once the
 earlier reset's hold ends, and then stays high for at most 6 fabric cycles
-at a core period of 1.111 ns (5 at 1.25 ns) before a core reset drops it,
-or 2 fabric cycles before a fabric reset alone drops it. A beat accepted
-then is treated like one accepted just before the new reset. A core reset
-discards it, and after a fabric reset alone it is one of the waiting beats
-of which at most the 5 oldest are processed. No beat is processed twice,
-and after the last reset the HMU behaves as after that reset alone.
+before a core reset drops it, or 2 fabric cycles before a fabric reset
+alone drops it, at either core period. A beat accepted then is treated like
+one accepted just before the new reset. A core reset discards it, and after
+a fabric reset alone it is one of the waiting beats of which at most the 5
+oldest are processed. No beat is processed twice. A fabric reset that falls
+within about 1.6 ns of the rise of a core reset can still find the core's
+reset flag set, so the fabric side clears its write pointer and the core
+side steps its read pointer round to it before it ends the hold. At some
+pointer positions ``rec_ready`` then rises one fabric cycle later than
+stated above. This was seen at 1.25 ns and not at 1.111 ns. Apart from
+that, after the last reset the HMU behaves as after that reset alone.
 
 Scan
 ----
