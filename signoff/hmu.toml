@@ -120,3 +120,15 @@ fails = "bench:run/test=resets,seed=8"
 [[fault]]
 patch = "tests/cases/fault_core_reset_seen.patch"
 fails = "bench:run/test=resets,seed=8"
+
+# the descriptor output register reset one cycle late, so that desc_valid
+# falls a core edge after the edge that the interface states
+[[fault]]
+patch = "tests/cases/fault_egress_reset_late.patch"
+fails = "bench:run/test=resets,seed=8"
+
+# the candidate lists' visible count kept through a core reset, so that
+# descriptors of before the reset can leave after it
+[[fault]]
+patch = "tests/cases/fault_lists_kept.patch"
+fails = "bench:run/test=resets,seed=8"

@@ -121,3 +121,15 @@ fails = "bench:run/test=resets,seed=8"
 # not listed here: at 1.111 ns the read pointer's longest flush ends within a
 # reset of the minimum length, so no port shows it (the specification's
 # section Verification); the 800 MHz configuration lists it
+
+# the descriptor output register reset one cycle late, so that desc_valid
+# falls a core edge after the edge that the interface states
+[[fault]]
+patch = "tests/cases/fault_egress_reset_late.patch"
+fails = "bench:run/test=resets,seed=8"
+
+# the candidate lists' visible count kept through a core reset, so that
+# descriptors of before the reset can leave after it
+[[fault]]
+patch = "tests/cases/fault_lists_kept.patch"
+fails = "bench:run/test=resets,seed=8"
