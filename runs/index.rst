@@ -184,3 +184,14 @@ placement overflow before routing and the global-route overflow after it.
      - 0 router violations
      - 0
      - 9,489.4 cells (sign-off), 14,927.9 cells and macros (floorplan check)
+   * - :doc:`2026-12-25-release-2.2`
+     - f231928 (R0, stopped), 8842020 (record)
+     - sign-off, both configurations, the layout of 2.1 (same DEF)
+     - 47,949
+     - +25.2 (hmu_900), +164.2 (hmu), sign-off
+     - 0.0
+     - +167.7 (flow's final)
+     - +4.5 (sign-off, FF)
+     - 0 router violations
+     - 0
+     - 9,489.4 cells (sign-off), 14,927.9 cells and macros (floorplan check)

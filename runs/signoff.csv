@@ -9,7 +9,7 @@ hmu,exceptions,26
 hmu,hold_slack_ns,0.004545
 hmu,max_delays_ns,1
 hmu,period_ns,1.25
-hmu,power_mw,48.6616
+hmu,power_mw,48.9483
 hmu,setup_slack_ns,0.164241
 hmu,synth_cells,37916
 hmu,timed_endpoints,50482
@@ -24,7 +24,7 @@ hmu_900,exceptions,26
 hmu_900,hold_slack_ns,0.004545
 hmu_900,max_delays_ns,1
 hmu_900,period_ns,1.111
-hmu_900,power_mw,51.592
+hmu_900,power_mw,51.9189
 hmu_900,setup_slack_ns,0.025241
 hmu_900,synth_cells,37916
 hmu_900,timed_endpoints,50482

@@ -9,14 +9,15 @@ corner (0.63 V, 100 C) with the end-of-life derates of a ten-year part.
 Release 2.0 added a 900 MHz grade on the same outline and pins, and signs
 the one layout off at 900 and at 800 MHz. Release 2.1 rebuilds that layout
 with stronger macro clock buffers and tests every reset at every phase of
-the two clocks.
+the two clocks. Release 2.2 keeps the 2.1 layout, runs the RTL's
+assertions in every bench run, and states and tests the reset rules.
 
 ![placed layout, cells coloured by unit](doc/placed.png)
 
 The picture is made by `flow/picture.py` (`make picture`) from the placed
-design of the release 2.1 layout (flow inputs of commit 81e4b91), whose
-placement is that of release 2.0 cell for cell, since 2.1 changes the
-flow from the clock tree stage on: table
+design of the release 2.1 layout (flow inputs of commit 81e4b91), which
+release 2.2 keeps, and whose placement is that of release 2.0 cell for
+cell, since 2.1 changes the flow from the clock tree stage on: table
 banks red, relink unit green, selector yellow, ingress blue, registers,
 egress and epoch purple, spare cells cyan, repair, clock and scan enable
 buffers grey, macros light grey.
@@ -27,6 +28,7 @@ Releases are named by their commit; the history carries no tags.
 
 | release | commit | verdict of its release run on a clean clone | record |
 |---|---|---|---|
+| 2.2 | the commit of the 2.2 record | release run pending | `runs/2026-12-25-release-2.2.rst` |
 | 2.1 | 452a929 | **SIGNOFF PASS** on both configurations (`hmu_900` 31 passed, `hmu` 31 passed), all 13 own checks passing | `runs/2026-12-25-release-2.1.rst` |
 | 2.0 | 81ffe1f | **SIGNOFF PASS** on both configurations (`hmu_900` 31 passed, `hmu` 31 passed), all 13 own checks passing | `runs/2026-12-24-release-2.0.rst` |
 | 1.4 | 945c71d | **SIGNOFF PASS** on both configurations (`hmu` 31 passed, `hmu_eco` 32 passed, frozen applicable), all 12 own checks passing | `runs/2026-12-24-release-1.4.rst` |
@@ -47,92 +49,82 @@ grades are one file, `constraints/hmu_func.sdc`, which reads the core
 period from `CLK_CORE_PERIOD` (ps); each configuration sets it, and the
 Makefile gives 1111 to the flow.
 
-What release 2.0 changes:
+What release 2.2 changes, on the layout of release 2.1 (its DEF has the
+same MD5 sum, 29eef150...):
 
-- STATUS.DROP of release 1.4 is in the RTL, the reference model, the
-  testbench, the interface and the specification; `model/` is locked, and
-  `tb/` was locked until release 2.1. The metal-only configuration of release 1.4 has left;
-  the tools of a metal-only change (`eco/`, `doc/metal_change.rst`) serve
-  any change on the released layout, and `eco/base_digests.txt` holds the
-  released layout's digests.
-- The RTL was changed for the 900 MHz grade without a change of any latency
-  that the ports or registers show (`runs/2026-12-24-grade-900.rst`).
-- The flow sizes first in the repair after the clock tree, places each
-  macro's clock buffer near its pin, and leaves SDFHx4 out of the repairs
-  for power (`runs/2026-12-24-release-2.0.rst`).
-- The hand-off views are re-released from the 2.0 layout; the abstract is
-  that of release 1.4 pin for pin, and the constraints come per grade.
+- The RTL's assertions are off while their domain's reset is active and
+  from the rise of `scan_en` until that reset, which the interface requires
+  after a shift. The relink FIFO's `no_overflow` had fired under `scan_en`
+  in the `resets` run, on the unknown words that the disabled macros
+  return; it was not an overflow. Synthesis does not read the assertions,
+  and the netlist is byte for byte that of 9f7188a (MD5 5d21186204c4...).
+- The own assertion check runs all twelve bench runs at 1.111 and at
+  1.25 ns and fails on any assertion or error message. It had run two
+  runs, and at 1.12 ns, since the cell models' timescale rounded the
+  bench's clocks.
+- The interface's section Resets states what a core reset does at the
+  descriptor port, that a fabric reset alone keeps the candidate lists and
+  walks, what a core reset does to a walk, that two resets need no gap, and
+  the edges at which `rec_ready` rises after each reset. The `resets` run
+  checks each at both periods, and two planted faults were added.
+- The bench's simulated time fell by 18% at 1.111 ns and 20% at 1.25 ns,
+  mostly in the table dumps.
+- The fall of the block's own setup slack at the descriptor outputs
+  between 2.0 and 2.1 was traced to the common-path credit of the
+  reference register that the constraints name; the hand-off constraints
+  and models are not affected (`runs/2026-12-25-release-2.2.rst`).
 
-What release 2.1 changes, on the RTL of commit 9f7188a and the outline
-and pins of release 2.0:
+The record run (R1, `make signoff SIGNOFF_FLAGS=--record` at 8842020,
+figures committed with the record of release 2.2) gave SIGNOFF PASS on `hmu_900` and `hmu`, 30 checks passed each, and all 13 own checks passing. The release run of that commit is listed in the table above.
+Figures of R1 against release 2.1:
 
-- Each macro's clock buffer is a BUFx12. The BUFx8 of 2.0 read 50.4 to
-  53.9 ps of slew at its own output at SS in the flow's final report,
-  while the own clock check, which then read only input pins, passed. The
-  final report now lists no slew, capacitance or fanout violator in any
-  mode or corner, and gives the clock skew per corner with the derates'
-  share. The own clock check reads every clock pin, outputs included.
-- The testbench's `resets` run releases each reset, alone and together,
-  in every phase of the two clocks at the period under test (528 releases
-  at 1.111 ns, 18 at 1.25 ns) and checks the ports and registers after
-  each. The mutant of `walk_start` that survived at 900 MHz is caught at
-  both periods, and two planted faults were added.
-- The hold buffers' rise in 2.0 was traced to setup repair at global
-  route, not to the macro clock (`runs/2026-12-25-release-2.1.rst`).
-- The hand-off views are re-released from the 2.1 layout. The abstract is
-  that of release 2.0 pin for pin. The integration notes give reset times
-  at both grades.
-
-The record run (R1, `make signoff SIGNOFF_FLAGS=--record` at 034904b,
-figures committed in 452a929) gave SIGNOFF PASS on `hmu_900` and `hmu`,
-30 checks passed each, and all 13 own checks passing. Release 2.1 is commit 452a929: its release run on a clean clone with an
-empty HOME gave SIGNOFF PASS on `hmu_900` and on `hmu` (31 passed each,
-record 17 of 17 and rebuilt 3 of 3 in each), and all 13 own checks passed
-(66 minutes).
-Figures of R1 against release 2.0:
-
-| figure | target | release 2.0, `hmu_900` | release 2.1, `hmu_900` | release 2.1, `hmu` |
+| figure | target | release 2.1, `hmu_900` | release 2.2, `hmu_900` | release 2.2, `hmu` |
 |---|---|---|---|---|
-| setup, SS with OCV, `func` | met at both periods | +23.6 ps | +25.2 ps | +164.2 ps |
-| hold, FF, both modes | met, at least +4.2 ps | +4.2 ps | +4.5 ps | +4.5 ps |
-| port hold, fast model / port setup, slow model | >= 10 ps / >= 20 ps at 900 MHz | 11.0 / 157.1 ps | 11.8 / 157.0 ps | 11.8 / 171.0 ps |
-| hand-off constraints against the working ones | within 1 ps | 0.00 ps | 0.00 ps | 0.00 ps |
-| slew, capacitance, fanout violators in the flow's final report | none | 8 (slew) | none | same layout |
-| clk_core slowest sink / skew / macro-to-register spread, SS | <= 350 / 80 / 70 ps | 323.7 / 53.1 / 53.1 ps | 323.8 / 58.2 / 58.2 ps | same layout |
-| data / clock slew | <= 80 / 50 ps, clock <= 48.0 ps in the own check | 72.8 / 48.0 ps (inputs only) | 75.5 / 46.8 ps (every pin) | same layout |
+| setup, SS with OCV, `func` | met at both periods | +25.2 ps | +25.2 ps | +164.2 ps |
+| hold, FF, both modes | met, at least +4.5 ps | +4.5 ps | +4.5 ps | +4.5 ps |
+| port hold, fast model / port setup, slow model | >= 10 ps / >= 20 ps at 900 MHz | 11.8 / 157.0 ps | 11.8 / 157.0 ps (2.1 views) | 11.8 / 171.0 ps (2.1 views) |
+| slew, capacitance, fanout violators in the flow's final report | none | none | none (same layout) | same layout |
+| clk_core slowest sink / skew / macro-to-register spread, SS | <= 350 / 80 / 70 ps | 323.8 / 58.2 / 58.2 ps | 323.8 / 58.2 / 58.2 ps (same layout) | same layout |
+| data / clock slew | <= 80 / 50 ps, clock <= 48.0 ps in the own check | 75.5 / 46.8 ps | 75.5 / 46.8 ps (same layout) | same layout |
 | static IR drop, worst rail | <= 2% | 0.88% | 0.88% | 0.84% |
-| standard-cell power, TT workload | <= 7.3 mW at 900 MHz | 7.07 mW | 7.08 mW | 6.30 mW |
+| standard-cell power, TT workload | <= 7.3 mW at 900 MHz | 7.08 mW | 7.38 mW, missed | 6.57 mW |
 | updates per 1,000 core cycles | >= 990 | 999.3 | 999.3 | 998.9 |
-| buffers added by layout, spares apart | <= 15% of placed cells | 14.6% | 14.6% | same layout |
-| SLVT share | <= 35% | 2.6% | 2.4% | same layout |
-| synthesized cells and macros | <= 14,943 um2 | 14,927.9 um2 | 14,927.9 um2 | same netlist |
-| die, pins | 192.132 x 154.44 um, 235 pins | unchanged | unchanged, no pin move | same layout |
-| coverage / mutants / planted faults | >= 90% / only `staged_push` / 8 of 8 | 99.8%, 90.0%, 6 of 6 | 99.8%, 93.3%, 7 of 7 | 99.8%, 96.7%, 8 of 8 |
-| placed timing at 1.111 ns | within 5% of the period | -100.2 ps best, missed | placement unchanged, missed | n/a |
+| buffers added by layout, spares apart / SLVT share | <= 15% / 35% | 14.6% / 2.4% | same layout | same layout |
+| synthesized cells and macros | <= 14,943 um2 | 14,927.9 um2 | same netlist | same netlist |
+| die, pins | 192.132 x 154.44 um, 235 pins | no pin move | same layout, no pin move | same layout |
+| coverage / mutants / planted faults | >= 90% / 2.2 bars / >= 7 of 7 and 8 of 8 | 99.8%, 93.3%, 7 of 7 | 99.8%, 93.3%, 7 of 7 (9 of 9 with the two new faults) | 99.8%, 96.7%, 8 of 8 (10 of 10) |
+| assertion messages in any run, both periods | none | not run | none in 24 runs | none in 24 runs |
+| bench, simulated time of the twelve runs | under 40 s of wall time | 1,636 us | 1,344 us, 33.0 s idle, 39.6 s in R1 | 1,303 us, 28.5 s idle, 45.0 s in R1 |
+| placed timing at 1.111 ns | within 5% of the period | placement unchanged, missed | same placement, missed | n/a |
 
-Open in 2.1, also in `signoff/pending` where it is an item:
+Open in 2.2, also in `signoff/pending` where it is an item:
 
 - At 1.111 ns the mutant of the core reset flag's synchronizer into the
   fabric domain (second stage stuck at 1) survives, and its planted fault
-  (`fault_core_reset_seen`) stands in `hmu` only, so `faults` reads 7 of 7
-  at 900 MHz and 8 of 8 at 800 MHz, not 8 of 8 in both. Its only effect
-  is a flush of up to 15 read pointer steps after a fabric reset alone,
-  and at 1.111 ns that flush ends within a reset of the minimum 20 ns; in
-  the bench it first shows with a reset of 18.5 ns. The specification's
-  section Verification argues it as a survivor at that period.
+  (`fault_core_reset_seen`) stands in `hmu` only. Its only effect is a
+  flush of up to 15 read pointer steps after a fabric reset alone, which
+  at 1.111 ns ends within a reset of the minimum 20 ns; in the bench it
+  first shows with a reset of 18.5 ns. The specification's section
+  Verification argues it as a survivor at that period.
 - Placed timing at 1.111 ns is not within 5% of the period (best -100.2
-  ps, row `placed_timing`). The placement of 2.1 is that of 2.0.
+  ps, row `placed_timing`). The placement is that of 2.0.
 - A full walk takes 448 to 475 of the 512 cycles of its window in the
   bench, so heavy bank traffic can end a walk before all its steps.
-- The bench's twelve runs take 53 s at 1.111 ns on RTL, over the 40 s that
-  the sign-off command advises, and the gate-level check took 1,716 s at
-  900 MHz in R1 (1,168 s in 2.0).
-- Under the project's four-state simulator the relink FIFO's
-  `no_overflow` assertion fires while `scan_en` is high in the `resets`
-  run, as it did before this release; the assertion is not switched off
-  under `scan_en`, and the own assertion check does not run `resets`.
+- Standard-cell power at the TT workload reads 7.38 mW at 900 MHz, over
+  the 7.3 mW target (row `workload_power`). The layout is that of 2.1,
+  which read 7.08 mW; the bench's workload run now spends less of its time
+  in table dumps, so its mean activity rose.
+- The table dumps read entries unchanged since their last check a quarter
+  at a time. The mutant runs pass with it, which is a sample, not a proof.
+  One drawn mutant (a write queue set compare in bank 2) is caught only by
+  the random traffic of `workload`.
+- The bench's 0.5 ns steps between two resets never meet the corner in
+  which `rec_ready` rises one fabric cycle late (a fabric reset within
+  about 1.6 ns of a core reset's rise, seen at 1.25 ns in a finer sweep
+  outside the bench), so the bench's allowance for it is not exercised.
+- Flat timing at a controller top was not run.
 
-The figures of release 2.0 and earlier stand in their run records and in
+The figures of release 2.1 and earlier stand in their run records and in
 the READMEs of their commits.
 
 ## Earlier releases
@@ -145,12 +137,13 @@ installed:
 
     git clone <repository> lisle-hmu
     cd lisle-hmu
-    git checkout 452a929      # 2.1; 2.0: 81ffe1f, 1.4: 945c71d, 1.3: 73b56e2, 1.2: ad95c0b, 1.1: d0b4a25, 1.0: 1dc8661
+    git checkout the commit of the 2.2 record      # 2.2; 2.1: 452a929, 2.0: 81ffe1f, 1.4: 945c71d, 1.3: 73b56e2, 1.2: ad95c0b, 1.1: d0b4a25, 1.0: 1dc8661
     make signoff
 
-At 452a929 `make signoff` rebuilds the 2.1 layout at 6 threads with its
-views and runs the sign-off command on `hmu_900` and `hmu` (66 minutes for
-the release run); at 81ffe1f it does the same for the 2.0
+At the commit of the 2.2 record `make signoff` rebuilds the 2.1 layout, which release 2.2 keeps,
+at 6 threads with its views and runs the sign-off command on `hmu_900` and
+`hmu` (about 65 minutes for the release run); at 452a929 it does the same
+for release 2.1 (66 minutes); at 81ffe1f it does the same for the 2.0
 layout (61 minutes). At 945c71d it rebuilds the layout of release 1.3 and the
 metal-only change of release 1.4 with both sets of views, and runs the
 sign-off command on `hmu` and `hmu_eco` (58 minutes for the release run).
