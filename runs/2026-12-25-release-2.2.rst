@@ -391,6 +391,26 @@ Open
 Release run
 -----------
 
-The release run is made on a clean clone of the commit that holds this
-record and the figures of R1, with an empty HOME, and its verdict is added
-here once it has run.
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=14`` on a clean clone
+of 20afa7d, the commit that holds the recorded figures, with an empty HOME,
+from 08:25 to 09:25. The layout came out as in R1 (the flow's DEF has the
+MD5 sum 29eef150...), and the last lines were::
+
+   13 passed, 0 failed
+   sign-off command, hmu: SIGNOFF FAIL hmu (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, levels
+   sign-off command, hmu_900: SIGNOFF PASS hmu_900: 31 passed; not applicable: frozen, antenna, levels
+
+``faults`` of ``hmu`` failed because the machine's disk filled while it
+built the faulty copies::
+
+   fail fault_forwarding: no item of bench:run/test=review_exact,seed=11 went from pass to fail
+   (error run: make exited with 2: ... fatal error: error writing to /tmp/cc6S2sMJ.s: No space left on device
+
+Every other check of ``hmu`` passed, ``record`` 17 of 17 in both
+configurations, and ``hmu_900`` read 9 of 9 planted faults. Earlier build
+folders were removed, and the sign-off command was run once more on
+``hmu`` alone, on the same clean clone and its build, with
+``signoff run signoff/hmu.toml -j 7 --release`` into a folder of its own
+(08:54 to 09:38): faults 10 of 10, gatesim 24 of 24, record 17 of 17; verdict ``SIGNOFF PASS hmu: 31 passed; not applicable: frozen, antenna, levels``.
+A whole ``make signoff`` of 20afa7d that passes both configurations in one
+run was not made in this session.

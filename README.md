@@ -28,7 +28,7 @@ Releases are named by their commit; the history carries no tags.
 
 | release | commit | verdict of its release run on a clean clone | record |
 |---|---|---|---|
-| 2.2 | the commit of the 2.2 record | release run pending | `runs/2026-12-25-release-2.2.rst` |
+| 2.2 | 20afa7d | `make signoff SIGNOFF_FLAGS=--release` on a clean clone: **SIGNOFF PASS** on `hmu_900` (31 passed) and 13 of 13 own checks; `hmu` failed `faults` on a full disk, and the sign-off command run again on `hmu` alone on that clone gave **SIGNOFF PASS** (31 passed) | `runs/2026-12-25-release-2.2.rst` |
 | 2.1 | 452a929 | **SIGNOFF PASS** on both configurations (`hmu_900` 31 passed, `hmu` 31 passed), all 13 own checks passing | `runs/2026-12-25-release-2.1.rst` |
 | 2.0 | 81ffe1f | **SIGNOFF PASS** on both configurations (`hmu_900` 31 passed, `hmu` 31 passed), all 13 own checks passing | `runs/2026-12-24-release-2.0.rst` |
 | 1.4 | 945c71d | **SIGNOFF PASS** on both configurations (`hmu` 31 passed, `hmu_eco` 32 passed, frozen applicable), all 12 own checks passing | `runs/2026-12-24-release-1.4.rst` |
@@ -75,7 +75,7 @@ same MD5 sum, 29eef150...):
   and models are not affected (`runs/2026-12-25-release-2.2.rst`).
 
 The record run (R1, `make signoff SIGNOFF_FLAGS=--record` at 8842020,
-figures committed with the record of release 2.2) gave SIGNOFF PASS on `hmu_900` and `hmu`, 30 checks passed each, and all 13 own checks passing. The release run of that commit is listed in the table above.
+figures committed with the record of release 2.2) gave SIGNOFF PASS on `hmu_900` and `hmu`, 30 checks passed each, and all 13 own checks passing. Release 2.2 is commit 20afa7d; its release run and what failed in it are in the table above and in the run record.
 Figures of R1 against release 2.1:
 
 | figure | target | release 2.1, `hmu_900` | release 2.2, `hmu_900` | release 2.2, `hmu` |
@@ -137,12 +137,12 @@ installed:
 
     git clone <repository> lisle-hmu
     cd lisle-hmu
-    git checkout the commit of the 2.2 record      # 2.2; 2.1: 452a929, 2.0: 81ffe1f, 1.4: 945c71d, 1.3: 73b56e2, 1.2: ad95c0b, 1.1: d0b4a25, 1.0: 1dc8661
+    git checkout 20afa7d      # 2.2; 2.1: 452a929, 2.0: 81ffe1f, 1.4: 945c71d, 1.3: 73b56e2, 1.2: ad95c0b, 1.1: d0b4a25, 1.0: 1dc8661
     make signoff
 
-At the commit of the 2.2 record `make signoff` rebuilds the 2.1 layout, which release 2.2 keeps,
+At 20afa7d `make signoff` rebuilds the 2.1 layout, which release 2.2 keeps,
 at 6 threads with its views and runs the sign-off command on `hmu_900` and
-`hmu` (about 65 minutes for the release run); at 452a929 it does the same
+`hmu` (60 minutes for the release run); at 452a929 it does the same
 for release 2.1 (66 minutes); at 81ffe1f it does the same for the 2.0
 layout (61 minutes). At 945c71d it rebuilds the layout of release 1.3 and the
 metal-only change of release 1.4 with both sets of views, and runs the
