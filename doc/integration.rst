@@ -790,10 +790,12 @@ memories cleared, STATUS.READY set             256 core after that     320.0 ns 
 The times follow from the edges at a core period of 1.25 ns (800 MHz) or
 1.111 ns (900 MHz) and a fabric period of 1.0 ns.
 
-A core reset clears the tables, the queues, the registers, the candidate
-lists and the descriptor output, and empties the record FIFO. A fabric
-reset alone discards the beats in the FIFO and leaves the tables intact.
-``desc_valid`` is low from a core reset until READY is set.
+A core reset clears the tables, the queues, the registers, the candidate lists
+and the descriptor output, and empties the record FIFO. A fabric reset alone
+discards the beats in the FIFO and leaves the tables intact. At power-up the
+descriptor port is undefined until the core reset reaches the egress
+registers, so ``desc_ready`` must be held low while ``rst_core_n`` is low.
+After that ``desc_valid`` is low until READY is set.
 
 Each reset pin goes straight to a two-flop synchronizer. The block bounds
 the wire from each pin to its synchronizer to 1 ns and has no hold check on

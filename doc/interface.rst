@@ -79,18 +79,18 @@ Registers are 32 bits wide at word addresses. A read of an address not listed
 returns 0, and a write to it or to a read-only field is ignored. The counters
 wrap at 2^32 and are cleared by a write of any value and by a core reset.
 
-=======  ==================  ====  ==========  ==================================================
+=======  ==================  ====  ==========  ==================================================================
 address  name                type  reset       contents
-=======  ==================  ====  ==========  ==================================================
+=======  ==================  ====  ==========  ==================================================================
 0x00     CTRL                RW    0x00000002  bit 0 HOLD, bit 1 SELECT
-0x04     LIFETIME            RW    0x00000008  [7:0] lifetime in epochs, 0 turns expiry off
+0x04     LIFETIME            RW    0x00000008  [7:0] lifetime in epochs, 0 to 129, 0 turns expiry off
 0x08     EPOCH               RO    0           [7:0] epoch number, [27:16] cycle within the epoch
 0x0C     STATUS              RO                bit 0 READY, bit 1 IDLE, bit 2 SWEPT, bit 3 DROP
 0x10     ACCESSES            RC    0           access records counted
 0x14     WRITES              RC    0           access records with the write bit set
 0x18     MISSES              RC    0           access records that missed and filled a way
 0x1C     EVICTIONS           RC    0           fills that replaced a valid entry
-0x20     RELINKS             RC    0           relinks completed in the lists
+0x20     RELINKS             RC    0           relink requests carried out, moves lowered to one queue included
 0x24     DROPPED             RC    0           relink requests dropped for lack of room
 0x28     PROMOTIONS          RC    0           promotion descriptors sent
 0x2C     DEMOTIONS           RC    0           demotion descriptors sent
@@ -99,7 +99,7 @@ address  name                type  reset       contents
 0x38     DEBUG_ENTRY_HI      RO                bits [63:32] of the table entry at DEBUG_INDEX
 0x3C     DEBUG_LINK          RO                link pointers of the entry at DEBUG_INDEX
 0x40+4q  QUEUE0 to QUEUE7    RO                [11:0] head pointer, [27:16] tail pointer of queue q
-=======  ==================  ====  ==========  ==================================================
+=======  ==================  ====  ==========  ==================================================================
 
 CTRL.HOLD stops the epoch: the cycle counter and the sweep pause, and
 resume where they were when HOLD is cleared, and no walk starts. A walk
@@ -142,8 +142,8 @@ bits        field      meaning
 
 DEBUG_LINK returns the previous pointer in [11:0] and the next pointer in
 [23:12]. A pointer has a valid bit in [11] over the entry index in [10:0]; a
-pointer with the valid bit clear is null. A queue's head and tail are null
-when the queue is empty.
+pointer with the valid bit clear is null. An entry in no queue has both
+pointers null. A queue's head and tail are null when the queue is empty.
 
 A debug read of DEBUG_ENTRY_LO, DEBUG_ENTRY_HI or DEBUG_LINK may be made at
 any time, and so may a read of the queue registers. It returns the word as
@@ -196,25 +196,27 @@ Migration
 
 In the last 512 cycles of each epoch the HMU walks queue 7 from its head and
 queue 0 from its tail, visiting at most ``2 x CANDIDATES`` entries in each,
-which is 64.
-A visited entry is taken when it is valid, not parked, in the walked queue by
-both its queue field and its count, and for queue 7 in the slow tier, or for
-queue 0 in the fast tier. A taken entry is parked and leaves its queue, and a
-descriptor is queued for it. The descriptors of one epoch's walks are sent
-during the next epoch, at most 32 promotions and 32 demotions per epoch.
-The limit is ``CANDIDATES``, the number of entries in each candidate list,
-which is 32 in this block. The parameter accepts 16 to 64.
+which is 64. A visited entry is taken when it is valid, not parked, in the
+walked queue by both its queue field and its count, and for queue 7 in the
+slow tier, or for queue 0 in the fast tier, and its index is not already in
+its list. A taken entry is parked and leaves its queue when the walk's mark
+reaches it, and a descriptor is queued for it. The marks are sent once both
+walks have ended, which can be after the boundary. The descriptors of one
+epoch's walks are sent during the next epoch, at most 32 promotions and 32
+demotions per epoch. The limit is ``CANDIDATES``, the number of entries in
+each candidate list, which is 32 in this block. The parameter accepts 16 to
+64.
 
-A walk stops early at a null pointer, when its list is full, or when the
-entry reached does not point back to the one before it. A list counts the
-entries still waiting from earlier epochs as well as new ones, and never
-holds one entry index twice. A descriptor leaves its list for the egress
-ahead of the port, where up to three of each kind can wait, and it no
-longer counts against the list's room or its check for repeats once it has
-left. Descriptors of one kind leave in the order in
-which the walk took them. A parked entry stays in the table and keeps counting;
-its next access record clears the parked bit and appends it to the queue that
-its count calls for.
+A walk stops early at a null pointer, when its list is full, or when the entry
+reached does not point back to the one before it. A list counts the entries
+still waiting from earlier epochs as well as new ones, and never holds one
+entry index twice. A descriptor stops counting against its list's room when it
+enters the list's output register, one for each kind, and against the check
+for repeats when it moves on into the egress, which holds one descriptor of
+either kind besides the one at the port. Descriptors of one kind leave in the
+order in which the walk took them. A parked entry stays in the table and keeps
+counting; its next access record clears the parked bit and appends it to the
+queue that its count calls for.
 
 On the descriptor stream a register read response goes ahead of every
 promotion and demotion except the one already held at the output, and
@@ -223,24 +225,27 @@ promotions and demotions alternate when both are waiting.
 Where requests meet
 -------------------
 
-===========================================  ==================================================
-case                                         outcome
-===========================================  ==================================================
-records to one entry in consecutive cycles   each sees the count that the one before wrote
-records to the two ways of one word          both updates stand
-record and sweep visit to one word           the halving is applied once, by whichever comes first
-record and walk visit to one entry           the walk sees the count before or after the record
-relink dropped for lack of room              queue field unchanged, counted in DROPPED, sets STATUS.DROP
-drop in the cycle of a write to DROPPED      DROPPED restarts at the drops of that cycle, and STATUS.DROP stays 1
-drop in the cycle of a STATUS read           the read returns STATUS.DROP as it was before the drop
-drop as a core reset begins                  the reset wins, so DROPPED and STATUS.DROP read 0
-drop during a fabric reset alone             counted and flagged as at any other time
-walk and relink of a neighbouring entry      the walk stops or steps over, never repeats an entry
-relink requested just before a boundary      carried out in the new numbering of the queues
-register slot among records                  takes effect after every earlier record and before every later one
-register write to CTRL or LIFETIME           applies to the records after it
-descriptor waiting at a boundary             kept, and still counts for the epoch that chose it
-===========================================  ==================================================
+=========================================================================  =======================================================================
+case                                                                       outcome
+=========================================================================  =======================================================================
+records to one entry in consecutive cycles                                 each sees the count that the one before wrote
+records to the two ways of one word                                        both updates stand
+record and sweep visit to one word                                         the halving is applied once, by whichever comes first
+record and walk visit to one entry                                         the walk sees the count before or after the record
+record to a page that a walk has taken, before the walk's mark reaches it  the mark still parks the entry and takes it out of its queue
+relink dropped for lack of room                                            queue field unchanged, counted in DROPPED, sets STATUS.DROP
+drop in the cycle of a write to DROPPED                                    DROPPED restarts at the drops of that cycle, and STATUS.DROP stays 1
+drop in the cycle of a STATUS read                                         the read returns STATUS.DROP as it was before the drop
+drop as a core reset begins                                                the reset wins, so DROPPED and STATUS.DROP read 0
+drop during a fabric reset alone                                           counted and flagged as at any other time
+walk and relink of a neighbouring entry                                    the walk stops or steps over, never repeats an entry
+relink requested just before a boundary                                    carried out in the new numbering of the queues
+register slot among records                                                takes effect after every earlier record and before every later one
+register write to CTRL or LIFETIME                                         applies to the records after it
+write clearing CTRL.SELECT during a walk or with descriptors waiting       the walk goes on to its end and every descriptor already chosen is sent
+write to LIFETIME and the sweep                                            sweep visits near the write use the old or the new value
+descriptor waiting at a boundary                                           kept, and still counts for the epoch that chose it
+=========================================================================  =======================================================================
 
 A register slot enters the register unit only once every earlier record has
 left the table pipeline and been counted, so the drop of a record's relink
@@ -256,7 +261,9 @@ Resets
 
 Both resets are asynchronous at the pin, active low, and are synchronized
 inside the HMU. Each must be held low for at least 20 ns, while both clocks
-run. At power-up both must be asserted together.
+run. At power-up both must be asserted together. At power-up the
+descriptor port is undefined until the core reset reaches the egress
+registers, so ``desc_ready`` must be held low while ``rst_core_n`` is low.
 
 A core reset clears the tables, the queues, the registers, the candidate
 lists and the descriptor output, and empties the record FIFO. ``rec_ready``

@@ -27,12 +27,13 @@ and the FIFO backs up onto ``rec_ready`` when records arrive faster.
 Sustained throughput is one update per core cycle while the pages spread
 across the four banks, whatever the number of active pages. Each bank then
 sees on average one read and one write every four cycles. Records that all
-fall into one bank run at no less than one every two cycles, the read and
-the write of each taking one port slot, and faster where the pages repeat,
-because reads of words in flight are skipped and writes to one word are
-merged. The testbench measures ``updates_per_kcycle``
-over whole epochs of its workload run, from a cold table, and the goal is at
-least 990.
+fall into one bank run at no less than 406 per 1,000 cycles, since each takes
+a read and a write of the 4,096 port slots of its bank in an epoch, and the
+sweep takes 512 of them, the walk reads and marks at most 8 x ``CANDIDATES``
+(256) and the epoch change at most one. They run faster where the pages
+repeat, because reads of words in flight are skipped and writes to one word
+are merged. The testbench measures ``updates_per_kcycle`` over whole epochs of
+its workload run, from a cold table, and the goal is at least 990.
 
 Units
 -----
@@ -162,7 +163,7 @@ After the update the unit compares the queue that the count calls for with
 the queue field and offers at most one relink request per way:
 
 =======================================  ========================================
-state of the way                         request
+state of a valid way                     request
 =======================================  ========================================
 parked and linked                        unlink from the queue field
 parked and not linked                    none
@@ -230,8 +231,10 @@ queue, and sustained demand above that rate is dropped at C4.
 At each epoch boundary the sequencer renames queue k to queue k-1 for k of 2
 to 7 and splices queue 1 onto the tail of queue 0: a read-modify-write of the
 old tail of queue 0 and the old head of queue 1, merged when they share a
-word. It stops starting relinks 32 cycles before the boundary, so that none
-is in flight, and starts again once the splice is written.
+word. It stops starting relinks 32 cycles before the boundary, so that none is
+in flight, and starts again once the splice is written. When HOLD stops the
+counter within those 32 cycles, relinks start again after 32 cycles, and the
+splice waits for the relink in flight.
 
 Link bank priority: the sequencer, then walk reads, then debug reads.
 
@@ -255,45 +258,43 @@ parity bit comes round again; the table unit asserts this.
 Migration selector
 ------------------
 
-At the start of the walk window the selector walks queue 7 from its head
-along next pointers and queue 0 from its tail along prev pointers. Each step
-reads the entry's link word through the link unit and its table way through
-the table pipeline, as a walk read. An entry is taken when it is valid, not
+At the start of the walk window the selector walks queue 7 from its head along
+next pointers and queue 0 from its tail along prev pointers. Each step reads
+the entry's link word through the link unit and its table way through the
+table pipeline, as a walk read. An entry is taken when it is valid, not
 parked, its queue field after halving names the walked queue, its count's
-queue equals the walked queue, and its tier is slow (queue 7) or fast (queue
-0). The count check keeps an entry whose move was dropped from passing as
-hot or cold. A walk steps over an entry that fails these tests, and stops
-when a back link fails (stepping from B to C, C must point back to B), at a
-null pointer, after ``2 x CANDIDATES`` steps, when its list is full, or at
-the end of the window.
+queue equals the walked queue, its tier is slow (queue 7) or fast (queue 0),
+and its list, the output register included, does not already hold its index.
+The count check keeps an entry whose move was dropped from passing as hot or
+cold. A walk steps over an entry that fails these tests, and stops when a back
+link fails (stepping from B to C, C must point back to B), at a null pointer,
+after ``2 x CANDIDATES`` steps, when its list is full, or at the end of the
+window.
 
-The selector sends its table reads and marks through a request register,
-so that the bank arbitration sees only flops. The register takes a new
-request only when it is empty, and a walk read that still waits when the
-window closes is dropped in the boundary cycle. A walk step therefore takes
-one cycle more than in release 1.4, and in the bench a full walk of 64
-steps took 448 to 475 of the 512 cycles of the window. Each list registers
-the compare of every entry with the walk's index a cycle ahead, which is
-exact because a walk evaluates only after a step cycle in which neither its
-index nor its list's entries change.
+The selector sends its table reads and marks through a request register, so
+that the bank arbitration sees only flops. The register takes a new request
+only when it is empty, and a walk read that still waits when the window closes
+is dropped in the boundary cycle. A walk step therefore takes one cycle more
+than in release 1.4, and in the bench a full walk of 64 steps took 448 to 475
+of the 512 cycles of the window, so heavy bank traffic can end a walk at the
+window's end before it has taken all its steps. Each list registers the
+compare of every entry with the walk's index a cycle ahead, which is exact
+because a walk evaluates only after a step cycle in which neither its index
+nor its list's entries change.
 
-A taken entry joins its candidate list unless the list already holds its
-index. Once both walks have ended, the selector sends a mark for each entry
-taken in this window through the table pipeline. Marks wait until then so
-that a walk never meets the unlinks of its own choices, which would fail its
-back-link check. The
-entries taken in one epoch become visible to the egress at the boundary, so
-each epoch sends at most ``CANDIDATES`` descriptors of each kind.
+A taken entry joins its candidate list. Once both walks have ended, which can
+be after the boundary, the selector sends a mark for each entry taken in this
+window through the table pipeline. Marks wait until then so that a walk never
+meets the unlinks of its own choices, which would fail its back-link check.
+The entries taken in one epoch become visible to the egress at the boundary,
+so each epoch sends at most ``CANDIDATES`` descriptors of each kind.
 
-``CANDIDATES`` may lie between 16 and 64. Releases 1.0 to 1.2 set 16 from
-the block's planned size of about 50,000 placed cells, and release 1.2
-placed 41,807. Release 1.3 sets 32, the figure of the requirements, which
-lets 32 promotions and 32 demotions leave every 5.1 us. This is a change of
-the RTL after freeze, made because the layout showed the room for it. In
-the bench a full walk of 64 steps took 386 to 418 of the 512 cycles of the
-window, so heavy bank traffic can end a walk at the window's end before it
-has taken all its steps. Synthesis of the same RTL at both settings
-(``make synth``, 6 threads) gives:
+``CANDIDATES`` may lie between 16 and 64. Releases 1.0 to 1.2 set 16 from the
+block's planned size of about 50,000 placed cells, and release 1.2 placed
+41,807. Release 1.3 sets 32, the figure of the requirements, which lets 32
+promotions and 32 demotions leave every 5.1 us. This is a change of the RTL
+after freeze, made because the layout showed the room for it. Synthesis of the
+same RTL at both settings (``make synth``, 6 threads) gives:
 
 ==========  ===========  =========  ======================  ============
 CANDIDATES  cells        registers  area with macros, um2   placed cells
@@ -383,14 +384,19 @@ rises only after the acknowledgement of the previous one has been seen to
 fall, so a stale acknowledgement can never start a core reset.
 
 Minimum reset length. Counting clock edges, a core reset reaches the core
-logic after 6 core and 3 fabric edges, 6 x 1.25 + 3 x 1.0 = 10.5 ns (9.7 ns
-at a core period of 1.111 ns), or
-about 14 ns if every synchronizer takes an extra cycle to resolve. A fabric
-reset drops ``rec_ready`` after 3 fabric edges and stops the core popping 2
-core edges later, 5.5 ns. Each reset must therefore be held for 20 ns, which
-leaves at least 6 ns of margin in the worst case. After the pin rises the
-core logic leaves reset within 3 core edges, and ``rec_ready`` rises about
-6 core and 6 fabric edges after the later of the two pins.
+logic after 6 core and 3 fabric edges, 6 x 1.25 + 3 x 1.0 = 10.5 ns (9.7 ns at
+a core period of 1.111 ns), or about 14 ns if every synchronizer takes an
+extra cycle to resolve, and the egress registers one core edge later. At
+power-up the handshake flops can start in any state. The fabric reset then
+raises the core's hold request whatever the acknowledgement holds, and the
+core reset reaches the egress registers after at most 6 fabric and 7 core
+edges, 14.75 ns (13.8 ns at 1.111 ns), or 19.25 ns (18.0 ns) if every
+synchronizer on that path takes an extra cycle. A fabric reset drops
+``rec_ready`` after 3 fabric edges and stops the core popping 2 core edges
+later, 5.5 ns. Each reset must therefore be held for 20 ns, which leaves at
+least 4.75 ns of margin for a reset alone and 0.75 ns at power-up. After the
+pin rises the core logic leaves reset within 3 core edges, and ``rec_ready``
+rises about 6 core and 6 fabric edges after the later of the two pins.
 
 Register unit
 -------------

@@ -195,3 +195,14 @@ placement overflow before routing and the global-route overflow after it.
      - 0 router violations
      - 0
      - 9,489.4 cells (sign-off), 14,927.9 cells and macros (floorplan check)
+   * - :doc:`2026-12-25-documents`
+     - 0769639 (RTL of 8842020)
+     - RTL simulation only, documents corrected
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - one bank: 454.2 to 456.9 records per 1,000 cycles
