@@ -795,7 +795,9 @@ and the descriptor output, and empties the record FIFO. A fabric reset alone
 discards the beats in the FIFO and leaves the tables intact. At power-up the
 descriptor port is undefined until the core reset reaches the egress
 registers, so ``desc_ready`` must be held low while ``rst_core_n`` is low.
-After that ``desc_valid`` is low until READY is set.
+After that ``desc_valid`` is low until READY is set. Likewise ``rec_ready``
+is undefined at power-up until the fabric reset reaches its flop, so
+``rec_valid`` must be held low while ``rst_fabric_n`` is low.
 
 Each reset pin goes straight to a two-flop synchronizer. The block bounds
 the wire from each pin to its synchronizer to 1 ns and has no hold check on

@@ -264,6 +264,9 @@ inside the HMU. Each must be held low for at least 20 ns, while both clocks
 run. At power-up both must be asserted together. At power-up the
 descriptor port is undefined until the core reset reaches the egress
 registers, so ``desc_ready`` must be held low while ``rst_core_n`` is low.
+Likewise ``rec_ready`` is undefined at power-up until the fabric reset
+reaches its flop, so ``rec_valid`` must be held low while ``rst_fabric_n``
+is low.
 
 A core reset clears the tables, the queues, the registers, the candidate
 lists and the descriptor output, and empties the record FIFO. ``rec_ready``

@@ -68,8 +68,11 @@ minimum reset length now gives these figures.
 The same runs showed ``rec_ready`` high at 1 to 3 fabric edges before the
 fabric reset reached its flop, in 169 of the 300 start states at each
 period, the last at 3.42 ns. A beat accepted then is discarded with the
-FIFO's contents, since both resets clear the pointers. The interface does
-not say so, and this was left as it is.
+FIFO's contents, since both resets clear the pointers. The interface did
+not say so, and this was left as it was in these changes. A later commit
+added the matching rule to the interface's section Resets and to the
+integration notes: ``rec_valid`` must be held low while ``rst_fabric_n`` is
+low at power-up. That commit changed documents only and ran no simulation.
 
 P2, records that all fall into one bank
 ---------------------------------------

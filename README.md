@@ -122,16 +122,7 @@ Open in 2.2, also in `signoff/pending` where it is an item:
   which `rec_ready` rises one fabric cycle late (a fabric reset within
   about 1.6 ns of a core reset's rise, seen at 1.25 ns in a finer sweep
   outside the bench), so the bench's allowance for it is not exercised.
-- At power-up `rec_ready` can be high for up to 3 fabric edges before the
-  fabric reset reaches its flop, and a beat taken then is discarded. The
-  interface does not say so (`runs/2026-12-25-documents.rst`).
 - Flat timing at a controller top was not run.
-
-After release 2.2 ten statements of the interface, the specification and
-the integration notes were corrected against the RTL, among them the
-descriptor port at power-up, the floor for records that all fall into one
-bank and the range of LIFETIME (`runs/2026-12-25-documents.rst`). The RTL,
-the layout and the figures above are unchanged.
 
 The figures of release 2.1 and earlier stand in their run records and in
 the READMEs of their commits.
